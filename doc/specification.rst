@@ -1,0 +1,433 @@
+Specification
+=============
+
+The multicast engine turns parsed headers into copies for one pipeline pair of the switch. Two parser links
+deliver headers at the south edge of the block, eight identical tiles each turn one header at a time into its
+copies, and four queue-manager links carry the copies out at the north edge. Packet bodies never enter the
+engine. The ports, formats, register map, resets, test modes and the tile boundary are defined in the
+Interface document, and this specification refers to it by section (for example Interface, Register port).
+
+The engine is built at two levels. ``mce_tile`` is a hardened partition placed eight times (``u_tile_0`` to
+``u_tile_7``), and ``mce_top`` holds the tiles together with the top's own logic. There are no memory macros.
+Every storage element is a flip-flop, and every flip-flop is on a scan chain.
+
+Units
+-----
+
+=========== ================= ==================================================================================
+Level       Unit              Function
+=========== ================= ==================================================================================
+mce_top     ingress steering  Takes a header from each parser link into a skid buffer, keeps a credit counter
+                              for each tile, and grants each valid link a different tile that has credit
+mce_tile    field extractor   Decodes the descriptor, checks the field, and shifts the remainder of the header
+                              to byte 0. Holds two headers
+mce_tile    offset decoder    Forms the prefix sum over the child lengths, giving each child's start and size
+                              in the remainder. Works beside the extractor in the same stage
+mce_tile    copy scheduler    Picks and clears the lowest remaining port of the current header, one port per
+                              cycle, owns the copy buffer and returns a credit when a header slot frees
+mce_tile    rewrite crossbar  Selects the picked child's bytes of the remainder into byte 0 onward, zero-fills
+                              the rest and writes the tile's part of the descriptor
+mce_top     copy merge        One for each queue-manager link. Grants one of its row's two tiles, applies the
+                              port map of that tile and writes the queue identifier, tile number and discard flag
+mce_top     register block    Runs the register port on ``clk_reg``, carries each access into ``clk_core``,
+                              holds the counters and writes the port maps over a configuration bus
+mce_top     clock and reset   Synchronizes both resets and selects the clock of each tile in test mode
+=========== ================= ==================================================================================
+
+Ingress steering
+~~~~~~~~~~~~~~~~
+
+Each parser link has a skid buffer in the south band, so ``pl*_ready`` can be driven from a register.
+The allocator looks at both skid buffers in each cycle and grants each valid link a different tile whose credit
+counter is not zero. The granted header goes from the skid buffer straight to the tile's input register. The only
+logic on the way is a 2:1 link select placed beside each tile, so no feed register sits between the south band
+and a tile.
+
+When both links hold a header and only one tile has credit, the link that is refused keeps priority until it is
+granted. Priority that alternated in every cycle would let a ready pattern that frees one credit every second
+cycle grant the same link every time, so it changes only on a refused grant.
+
+After reset the top holds ``TILE_CREDITS`` credits for each tile (``mce_pkg``, 3). A credit is spent for each header
+delivered with ``in_valid`` and returned for each cycle in which ``in_credit`` is high.
+
+Tile
+~~~~
+
+A header is captured in the tile's input register at the spine edge. The field extractor and the offset decoder
+work on it in the same stage and load their results into one of two header slots. Two slots are needed because
+the scheduler must move from the last pick of one header to the first pick of the next without a bubble, while
+the crossbar still reads the remainder of the first header for its last copy.
+
+The copy scheduler holds the port set of the current slot and, in one cycle, picks the lowest remaining port and
+clears it. It stops picking when every copy-buffer entry and the copy in flight are accounted for, and it frees
+the slot and raises ``in_credit`` on the last pick. ``COPY_BUFFER_ENTRIES`` (``mce_pkg``) sets the buffer depth at
+4. Any depth from 2 to 8 keeps the throughput below, because a tile needs only half its capacity.
+
+A malformed header takes exactly one pick. It produces the single copy defined in Interface, Copies of a header,
+and raises ``stat_malformed`` for one cycle. A header that was dropped with no copy at all would leave the
+packet body in the queue manager, because no copy would carry the last-copy flag.
+
+The rewrite crossbar is a 32-byte select driven by the picked child's start and size. It is the congestion hot
+spot of the tile, and the floorplan below gives it a region of lower placement density.
+
+Copy merge and port maps
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The merge of link k sits on the spine beside row k and serves tile k and tile 4+k. It grants one of the two
+tiles a cycle ahead (``out_grant`` is a register) and alternates between them when both hold a copy. The two port
+maps of its row sit beside it, so a map lookup never crosses the spine. The merge never removes a copy. A
+disabled entry sets the discard flag, and every copy carries the number of the tile that made it.
+
+Register block
+~~~~~~~~~~~~~~
+
+The register port is a four-phase handshake on ``clk_reg`` (Interface, Register port). The request is carried
+into ``clk_core`` through a synchronizer, the access is made there, and the acknowledge returns through a
+second synchronizer. Read data is held in a ``clk_reg`` register that changes only when a read completes.
+Port-map writes travel up the spine on a narrow ``clk_core`` configuration bus, and one broadcast address writes
+the same entry in all eight maps.
+
+Clock and reset
+~~~~~~~~~~~~~~~
+
+Each reset has a two-flop synchronizer with a bypass that ``test_mode`` selects. Each tile clock comes from a
+clock mux that gives ``clk_core`` in functional mode and the shift clock of the tile's phase group in test mode.
+Clock gates, clock muxes and synchronizers are wrappers around kit cells. No ASAP7 scan flop has an asynchronous
+reset, so every register has a synchronous reset or none. A clock gate's enable includes its domain's reset, so
+that a gated register also clears.
+
+Pipeline and latency
+--------------------
+
+Every data signal that crosses a tile edge is launched by a register on one side and captured by a register on
+the other, with at most the link select between them. Ingress uses credits and egress a registered grant, so no
+combinational handshake crosses a partition edge. Clocks, ``scan_en`` and the scan ports are the only
+exceptions.
+
+==== ============================================================= ====== ======================= ========
+Edge Register                                                      Level  Place                   Depth
+==== ============================================================= ====== ======================= ========
+E0   parser-link skid buffer captures the header, allocator select top    south band              planned
+E1   tile input register                                           tile   spine edge              planned
+E2   header slot: extractor and decoder results                    tile                           planned
+E3   pick register: port, start, size, flags                       tile                           planned
+E4   rewritten copy                                                tile   far side                planned
+E5   tile output register, copy buffer bypassed when empty         tile   spine edge              planned
+E6   merge register, port map applied                              top    spine beside the row    planned
+E7   link output register (two-entry skid), copy on ``qm*_copy``   top    north band              planned
+==== ============================================================= ====== ======================= ========
+
+On an idle engine the first copy of a header stands on its queue-manager link after E7, 7 ``clk_core`` cycles
+after the edge that accepted the header. The bound is 12 cycles (Interface, Queue-manager links), so 5 cycles
+are spare. A spare cycle can become a repeater stage on the spine if placed timing needs one.
+
+Throughput
+----------
+
+Link k carries the copies of tile k and tile 4+k only. At two copies per header, two headers per cycle give four
+copies per cycle, exactly one on each link. Each tile then produces 0.5 copies per cycle and accepts one header
+every 4 cycles, against its capacity of one copy per cycle. Once the copy buffers fill, every link is busy in
+every cycle with every link ready, so the engine carries 4 copies and 2 headers per cycle. The workload run of
+the testbench measures both figures.
+
+Clocks and phase groups
+-----------------------
+
+The clocks and their waveforms in each mode are given in Interface, Test modes. In functional mode ``clk_core``
+has a period of 0.888 ns and ``clk_reg`` 4.0 ns, asynchronous to it. In shift mode all clocks run at 200 MHz
+and ``clk_shift_g`` rises 1.25 g ns after ``clk_core``, so the tiles of the four phase groups switch a quarter
+period apart and the peak shift current is spread over the bumps.
+
+The top's own flops always run on ``clk_core`` and count as group 0. Tiles are assigned to groups so that the
+largest group's flop count is as small as possible, and a group's tiles are kept apart where the counts allow.
+The assignment is ``TILE_PHASE_GROUP`` in ``mce_pkg``.
+
+===== =============== ==================== ================== ================
+Group Shift clock     Tiles (instance)     Flops, planned     Flops, synthesis
+===== =============== ==================== ================== ================
+0     ``clk_core``    top, W3 (3)          9,500 (estimate)   not yet run
+1     ``clk_shift_1`` W0, E2 (0, 6)        7,000 (estimate)   not yet run
+2     ``clk_shift_2`` E0, W2 (4, 2)        7,000 (estimate)   not yet run
+3     ``clk_shift_3`` W1, E1, E3 (1, 5, 7) 10,500 (estimate)  not yet run
+===== =============== ==================== ================== ================
+
+The planned counts take about 6,000 top flops and 3,500 flops per tile, 34,000 in all. Tiles come in whole
+units, so with the top in group 0 no assignment does better than 10,500 in the largest group, 31% of all flops
+(estimate). No two tiles of one group are neighbours in a column. The table is filled from the first synthesis of both
+levels, and the assignment is recomputed then if another split gives a smaller largest group.
+
+Scan
+----
+
+Chains
+~~~~~~
+
+Synthesis maps to plain flops. After the floorplan, every flop is replaced with ``SDFHx1``, and after global
+placement the chains are stitched in placement order. ``SDFHx1`` has only a QN output, so a chain inverts at
+every flop.
+
+Each tile has 4 chains, equal within 5% of their flop count. The top has 32 chains, each built as follows:
+
+1. a head segment of top flops from ``scan_in[i]``,
+2. an entry lockup latch,
+3. one tile chain,
+4. an exit lockup latch,
+5. a tail segment of top flops to ``scan_out[i]``.
+
+Every top scan port is therefore timed against ``clk_core`` in shift mode. The head and tail segments are sized
+so that the 32 chains are equal within 5%. With the planned counts a chain holds about 875 tile flops and 190
+top flops, about 1,065 in all (estimate), so one load takes about 5.3 us at 200 MHz.
+
+Lockup latches
+~~~~~~~~~~~~~~
+
+Each lockup latch is clocked by the launching side. The entry latch runs on ``clk_core``. The exit latch runs on
+the tile's own clock branch in the top, taken where the branch enters the tile's clock pin, so it switches one
+tile insertion delay (t_ins) ahead of the tile's flops. ``DLLx1`` is open while its clock is low and ``DHLx1``
+while it is high. Group 2 takes ``DHLx1`` in both directions, because a ``DLLx1`` there would open on the
+capturing edge.
+
+The table works every crossing through with ideal clocks in shift mode, where the edges are at 0, 1.25, 2.5 and
+3.75 ns in a 5 ns period. The setup margin runs from the moment the latch output can last have changed to the
+capture edge, and the hold margin from the capture edge to the moment it can next change. Cell delays, skew and
+uncertainty come off these figures in the shift-mode timing runs, which have not been run yet.
+
+===== ========= ======== =============== ====== ======== ============= ============= ====================
+Group Direction Latch    Open (ns)       Launch Capture  Setup (ns)    Hold (ns)     Bit captured
+===== ========= ======== =============== ====== ======== ============= ============= ====================
+0     entry     DLLx1    2.5 to 5.0      0      5.0      2.5           2.5           previous
+1     entry     DLLx1    2.5 to 5.0      0      1.25     3.75          1.25          previous
+2     entry     DHLx1    0 to 2.5        0      2.5      2.5           2.5           same shift
+3     entry     DLLx1    2.5 to 5.0      0      3.75     1.25          3.75          same shift
+0     exit      DLLx1    2.5 to 5.0      0      5.0      2.5 + t_ins   2.5 - t_ins   previous
+1     exit      DLLx1    3.75 to 6.25    1.25   5.0      1.25 + t_ins  3.75 - t_ins  previous
+2     exit      DHLx1    2.5 to 5.0      2.5    5.0      2.5           2.5           previous
+3     exit      DLLx1    1.25 to 3.75    3.75   5.0      3.75 + t_ins  1.25 - t_ins  held one shift
+===== ========= ======== =============== ====== ======== ============= ============= ====================
+
+Launch and capture are the rising edges of the launching and capturing flops. The open window of an exit latch
+is given before the t_ins shift. "Previous" means that the capturing flop takes the bit that the launching flop
+held before its own edge, which is normal shifting.
+
+The path into each latch also needs margin at the latch's closing edge. An entry latch closes on the head flop's
+own ``clk_core`` edge (or 2.5 ns after it for ``DHLx1``), which is an ordinary hold check inside the top's tree.
+An exit ``DLLx1`` closes on the edge on which the tile launches its next bit. Because its clock is taken ahead of
+the tile's insertion delay, it closes t_ins before that bit can leave the tile. Without that, the latch and the
+tile's last flop would switch on the same edge in two different trees, and the latch would gain nothing against
+their skew. At the group 2 exit the ``DHLx1`` closes 2.5 ns before the tile's next edge.
+
+The smallest margin is 1.25 ns at the group 1 and group 3 entries and at the group 1 exit, and 1.25 ns less t_ins
+for hold at the group 3 exit.
+
+The exit latch of group 3 is closed from 3.75 ns to 6.25 ns, across the tail flop's edge at 5.0 ns, so it holds a
+bit of its own for one shift. Between 3.75 ns and 5.0 ns the tile's last flop, the latch and the first tail flop
+hold three different bits. A chain through a group 3 tile therefore has one shift stage more than its flops, and
+after a capture the unload shows the tile's last captured bit twice. No captured bit is lost.
+
+First shift after capture
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the entry of a group 2 or group 3 tile, the tile's first flop captures the head flop's new bit, launched on
+``clk_core`` earlier in the same shift (the "same shift" rows above). In steady shifting this only makes the head
+flop and the tile's first flop act as one stage. After a capture, however, the head flop's captured bit is
+overwritten on the first ``clk_core`` shift edge before the tile's first flop can take it, so that bit is never
+observed, and the two flops can never be loaded with different values. This affects the 20 chains that pass
+through tiles of groups 2 and 3. No latch on ``clk_core`` can avoid it, because the head flop's previous bit is
+gone at 0 ns and a latch on a 50% clock holds for at most 2.5 ns.
+
+The rule is therefore that every head segment that enters a group 2 or group 3 tile ends in a scan-only flop on
+``clk_core``, placed ahead of the entry latch. Its captured value carries no functional state, so losing it is
+harmless, and the last functional head flop shifts normally into it. That adds 20 scan-only flops to the top.
+
+The shift simulation of the final netlists must expect these shift stages in a chain:
+
+===== =====================================================
+Group Shift stages
+===== =====================================================
+0     flops of the chain
+1     flops of the chain
+2     flops of the chain, including the scan-only flop, less 1
+3     flops of the chain, including the scan-only flop
+===== =====================================================
+
+A bit reaches ``scan_out`` inverted once for every flop that it passes, and the latches do not invert.
+
+Changeover between shift and capture
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The test controller must keep the changeover sequence in Interface, Test modes. It is needed because the shift
+edges are staggered. The last shift edge of group 3 comes 3.75 ns after that of ``clk_core``, so ``scan_en`` must
+stay high until then, or group 3 would load functional data in its last shift. ``clk_shift_3`` is high until
+6.25 ns, and the capture edge needs all five clocks to rise together, so it cannot come before the next full
+period of ``clk_shift_3`` (8.75 ns). ``scan_en`` is timed in capture mode as an input of ``clk_core`` at 200 MHz,
+at both levels. The tile's ``scan_en`` port also drives every clock gate's test enable, so in capture every gated
+register loads only under its functional enable, and the gate enables are timed in that mode.
+
+Resets
+------
+
+Each reset is synchronized in the top by two flops and then distributed through one more register stage. The
+top's own ``clk_core`` logic takes ``rst_core_n`` from that stage, and each tile takes its ``rst_n`` from a
+boundary register fed from the same synchronizer, so the top and the tiles enter and leave reset on the same
+edge. What each reset clears is listed in Interface, Resets.
+
+A reset of the ``clk_core`` domain alone clears the skid buffers, the credit counters, all eight tiles, the
+merges, the port maps, the link output registers, the counters and the core side of the register handshake.
+``pl*_ready`` and ``qm*_valid`` go low on the edge on which their logic enters reset, and not earlier from the
+raw reset, because that would change them in mid-cycle at a neighbour's synchronous input. The credit counters
+restart only after the top and the tiles have both left reset. A register request that meets the reset waits in
+the ``clk_reg`` domain and completes afterwards.
+
+A reset of the ``clk_reg`` domain alone clears the ``clk_reg`` side of the handshake and ``reg_rdata``. It does
+not touch the parser or queue-manager links.
+
+The minimum lengths (16 ``clk_core`` cycles and 4 ``clk_reg`` cycles, Interface, Resets) must cover the
+synchronizer, the distribution register, the pipeline and the register handshake. The derivation is given below
+from the register depths of the RTL.
+
+============== ==================== =======
+Reset          Term                 Cycles
+============== ==================== =======
+``rst_core_n`` synchronizer         2
+``rst_core_n`` distribution         1
+``rst_core_n`` pipeline, handshake  planned
+``rst_reg_n``  synchronizer         2
+``rst_reg_n``  handshake            planned
+============== ==================== =======
+
+Floorplan
+---------
+
+Tile
+~~~~
+
+The tile outline has a width to height ratio of 1 to 1.1, with the longer edge facing the spine. Its utilization
+is the share of the core that the routed tile's cells take (cells, taps, clock tree and repair buffers, without
+fill), and it must read 54% within one point. The outline is fixed at RTL freeze from the routed cell area of
+the first full pass. Until then it is planned as follows.
+
+===================================== ============================================ =================
+Quantity                              Derivation                                   Value
+===================================== ============================================ =================
+placed cell area                      about 25,000 cells                           3,400 um2 (estimate)
+routed cell area                      placed area plus tree, repair and hold       3,800 um2 (estimate)
+                                      buffers
+core area                             3,800 / 0.54                                 7,000 um2
+outline                               w x 1.1 w = 7,000                            about 80 x 88 um
+tile pins                             549 data and status, 3 control, 8 scan       560
+pin density on the 88 um edge         560 / 88                                     6.4 per um
+pin tracks on the edge                every other M4 (48 nm) and M6 (64 nm) track  18.2 per um
+===================================== ============================================ =================
+
+All 560 pins sit on the spine edge on M4 and M6, ingress in the half nearer the south and egress in the half
+nearer the north, in bit order, so that the top's link selects and merge registers line up with them. The pins
+use about a third of the available pin tracks.
+
+Data enters at the spine edge and flows away from it through the extractor and the decoder. It turns in the
+rewrite crossbar at the far side and returns through the copy buffer to the output registers at the spine edge.
+The crossbar region has a lower placement density, because it is the congestion hot spot.
+
+Top
+~~~
+
+Two columns of four tiles flank a north-south spine. East tiles are mirrored about the vertical axis so that
+their pin edge faces the spine. Tile t sits in column t / 4 and row t mod 4 (Interface, Tile boundary). Channels
+between tiles of one column are at most 12 um wide. A south band holds the parser-link skid buffers, the
+allocator, the register block, the clock and reset unit and the parser pins. A north band holds the link output
+registers and the queue-manager pins. The register port, clocks, resets and test ports are also on the south
+edge. Top signals may run on M7 over the tiles, whose routing ends at M6.
+
+===================================== ============================================ =================
+Quantity                              Derivation                                   Value
+===================================== ============================================ =================
+spine cut between rows 2 and 3        2 x 273 ingress and 3 x 273 egress bits,     about 1,500 tracks
+                                      plus configuration bus, scan, clock, credit
+                                      and grant wires
+usable vertical tracks                M3, M5 and M7                                about 29 per um
+spine width                           1,500 / 29, rounded up for straps            about 55 um
+top width                             2 x 80 + 55, plus edge margins               about 220 um
+top height                            4 x 88 + 3 x 12, plus south and north bands  about 404 um
+===================================== ============================================ =================
+
+These are estimates for the first outline. The ingress bits pass every cut, and the egress links of rows 0 to 2
+pass the cut below row 3, which makes it the densest. The port maps sit beside each merge, so the 1,024 map bits
+never run up the spine.
+
+The top holds about 6,000 flops (skid buffers, merge and link registers, port maps, counters and the register
+block), 8 x 273 link selects, the merges and the allocator, near the planned 14,000 cells. Repeaters on the
+spine come on top of that at placement.
+
+Power grid and IR drop
+----------------------
+
+The tile's grid is M1 and M2 rails with M5 and M6 straps, and its supply pins are the M6 straps. The top's grid
+is an M8 and M9 mesh aligned with the bump array, with via stacks through M7 onto every tile M6 strap that it
+crosses and onto the spine's own M5 and M6 straps. M7 carries only the grid's via landings.
+
+Bumps sit on a 50 um array with VDD and VSS alternating in both directions, so the nearest bumps of one rail are
+70.7 um apart on the diagonal. Each bump is modelled as the M9 strap points inside a 20 um square pad centred on
+it, and nothing else feeds the grid.
+
+The drops of the two levels add, and the static drop must stay within 3% at 1.25 times the measured power of
+each workload. Static drop scales with current, so the drop at measured power must stay under 3% / 1.25 = 2.4%
+in total. It is shared as 0.6% inside the tile and 1.8% in the top, on both rails, in both workloads. The tile
+takes the smaller share so that its grid can stay light where routing is scarce, and the top's grid gets its
+strength from M8 and M9, which nothing else uses.
+
+=========== ======== =====================================================================================
+Workload    Mode     Activity
+=========== ======== =====================================================================================
+functional  func     both parser links valid in every cycle, every queue-manager link ready, two full-width
+                     copies per header, random route bytes, sustained
+shift       shift    ``scan_en`` high, an alternating 0101 pattern into every chain, all four phases running
+=========== ======== =====================================================================================
+
+Timing budgets
+--------------
+
+The top's port budgets are the specification's limits, applied to both directions of each link.
+
+====================== ========== ===================================================
+Ports                  Clock      Delay outside the engine
+====================== ========== ===================================================
+``pl*``                clk_core   355 ps
+``qm*``                clk_core   445 ps
+``reg_*``              clk_reg    1.8 ns
+====================== ========== ===================================================
+
+The tile's budgets follow from its registered boundary.
+
+====================== ===================================================================================
+Tile ports             Budget
+====================== ===================================================================================
+inputs                 arrive up to 500 ps after the clock, because they come from E0 in the south band, up
+                       to about 350 um away
+outputs                leave within 250 ps of the clock, because the merge register is within 20 um
+clock                  the top's tree delivers the tile's clock pin early by the tile's own insertion delay,
+                       so that top registers and tile port registers see the same arrival within 20 ps
+hold                   at least 10 ps of hold slack in the tile's own run, because hold inside a block reads
+                       worse when it is timed flat
+====================== ===================================================================================
+
+Clock uncertainty is 25 ps for setup and 8 ps for hold. Setup is timed at the slow corner (SS, 0.63 V, 100 C)
+with OCV, and hold at the fast corner as well. Flat timing across both levels is the final judge.
+
+In shift mode the hold risk is at the fast corner on the Q to SI paths inside each group, a few picoseconds of
+data delay against the skew of the tree. Each level keeps its hold buffers under 8% of its cell area in each
+mode, so the tree is balanced first and hold is repaired second. For the tile that allows about 300 um2, about
+5,200 ``HB1xp67`` cells or 1.5 for each flop (estimate from the planned routed area). The top's own cells give it
+about 150 um2 (estimate), fewer than one ``HB1xp67`` for every two of its flops, so the top's tree must be
+balanced more tightly than the tile's.
+
+Sizes at first synthesis
+------------------------
+
+========= ================= ================= ================= ================
+Level     Cells, planned    Cells, synthesis  Flops, planned    Flops, synthesis
+========= ================= ================= ================= ================
+mce_tile  25,000            not yet run       3,500             not yet run
+mce_top   14,000            not yet run       6,000             not yet run
+========= ================= ================= ================= ================
+
+The planned counts are estimates. The cell counts of both levels stay within the specification's ceilings,
+which are twice the planned counts.
