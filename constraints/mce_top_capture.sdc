@@ -1,0 +1,26 @@
+# Top constraints, scan capture
+
+# Clocks
+create_clock -name clk_core -period 5000 -waveform {0 2500} [get_ports clk_core]
+create_clock -name clk_reg -period 5000 -waveform {0 2500} [get_ports clk_reg]
+create_clock -name clk_shift_1 -period 5000 -waveform {0 2500} [get_ports clk_shift_1]
+create_clock -name clk_shift_2 -period 5000 -waveform {0 2500} [get_ports clk_shift_2]
+create_clock -name clk_shift_3 -period 5000 -waveform {0 2500} [get_ports clk_shift_3]
+
+# Select the test clocks and reset bypasses
+set_case_analysis 1 [get_ports test_mode]
+
+source [file join [file dirname [info script]] mce_top_boundary.sdc]
+
+# Scan enable
+# The enable falls between the last shift edge and the capture edge, so it is timed as an input of clk_core.
+# The tester gets 2000 ps, which leaves 3000 ps for the enable tree to every scan flop and tile.
+set_input_delay {*}$core_outside -max 2000 [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+
+# Resets
+# The tester drives both resets on its clock, and the test-mode bypass takes them past the synchronisers, so they are timed as inputs.
+set_input_delay {*}$core_outside -max 2000 [get_ports rst_core_n]
+set_input_delay {*}$core_outside -min 0 [get_ports rst_core_n]
+set_input_delay {*}$reg_outside -max 2000 [get_ports rst_reg_n]
+set_input_delay {*}$reg_outside -min 0 [get_ports rst_reg_n]
