@@ -1,0 +1,136 @@
+Design review
+=============
+
+The plan of the engine was checked by working concrete cases through it: area and pin counts against the
+floorplan, timing budgets across the tile edge and the corners, the clock, scan and power plans, and the
+design's own hazards. Each row below is a fault that such a case showed, with the change that the specification
+or the Interface document now carries. A run marked "not yet run" or "not yet built" is the intended cover and
+has not been made. Testbench runs are named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A bitmap header names ports 2 and 5 and entry 5 of the tile's map is disabled. The merge dropped copy 5,
+       which carried the last-copy flag, so the packet body was never released. A header with every port
+       disabled produced nothing.
+     - serious
+     - The merge never removes a copy. A disabled entry sets the discard flag.
+     - ``+test=maps`` (disabled last port, every port disabled, map writes meeting copies in flight)
+   * - R2
+     - A tile alone on its link gets bitmap headers {0, 1} and {2, 3}. Picking ports 1 and 2 in consecutive
+       cycles needed the second header loaded while the crossbar still read the first one's remainder, so
+       either copy 1 was corrupted or a bubble cut the tile to 2 copies in 3 cycles.
+     - moderate
+     - The field extractor holds two headers.
+     - ``+test=back_to_back``
+   * - R3
+     - All eight tiles share one netlist with no index input, so every tile wrote the same tile number.
+     - moderate
+     - The merge writes the tile number with the queue identifier and the discard flag.
+     - every testbench run, which checks each copy's tile number against the reference model
+   * - R4
+     - Port 4 maps to queue 9 in one tile and queue 12 in another. The tile choice depends on other traffic, so
+       one header reached either queue and the outcome was not stated.
+     - moderate
+     - The Interface states that the tile choice is free and that a port reaches one queue only if all eight
+       maps agree. A broadcast address writes all eight maps.
+     - ``+test=maps`` (unequal maps, broadcast writes), ``+test=registers``
+   * - R5
+     - With the port maps in the south band, 1,024 map bits raised the spine cut to about 1,700 tracks, and a
+       lookup from row 3 took about 960 ps against 888 ps.
+     - serious
+     - Each row's two maps sit beside its merge and are written over a narrow configuration bus. The spine cut
+       is about 1,500 tracks (Specification, Floorplan).
+     - placed timing of the top at the slow corner (not yet run)
+   * - R6
+     - Feed registers and per-tile egress skids gave the top about 10,900 flops, about 19,000 cells against
+       14,000, and phase 0 switched about half of all flops.
+     - serious
+     - Tiles are fed through a link select and drained by a registered grant. Phase groups are assigned by flop
+       count with the top in group 0.
+     - cell and flop counts at the first synthesis, flops per phase group from the final netlists (not yet run)
+   * - R7
+     - A ``DLLx1`` entry latch on ``clk_core`` opened at 2.5 ns, on group 2's capture edge. At a group 0 exit a
+       latch on ``clk_core`` closed on the tile's launching edge in another tree. Both had no hold margin.
+     - serious
+     - Each latch is clocked by the launching side, group 2 takes ``DHLx1`` both ways, and the exit latch clock
+       is taken ahead of the tile's insertion delay (Specification, Scan).
+     - shift-mode timing at the fast and slow corners, scan shift simulation of the final netlists (not yet run)
+   * - R8
+     - ``scan_en`` was held constant in every mode, so the net to every SE pin was never timed.
+     - serious
+     - ``scan_en`` is timed in capture as an input of ``clk_core`` at both levels.
+     - capture-mode timing at both levels and the early constraint run (not yet run)
+   * - R9
+     - During a core reset a copy-buffer flop behind a clock gate saw no clock, kept its value and raised
+       ``out_valid`` for a stale copy after reset.
+     - moderate
+     - Every clock gate's enable includes its domain's reset.
+     - four-state reset simulation (not yet built), ``+test=core_resets``
+   * - R10
+     - After ``rst_core_n`` fell, ``pl*_ready`` and ``qm*_valid`` stayed active for several cycles, and the tiles
+       entered reset one edge after the top, so a returned credit could land in a counter just cleared.
+     - moderate
+     - Top and tiles take reset on the same edge, handshake outputs clear on that edge, and credit counters
+       restart only when both sides have left reset. Forcing outputs low from the raw reset was not taken,
+       because it would change them in mid-cycle at a neighbour's synchronous input.
+     - ``+test=core_resets``, ``+test=register_resets``
+   * - R11
+     - 3,400 um2 of placed cells in a 6,300 um2 core reads 54%, but tree, repair and hold buffers add 8 to 24%,
+       so the routed tile would read 58 to 67%.
+     - moderate
+     - Utilization is read on the routed tile and must be 54% within one point. The outline is fixed at RTL
+       freeze from the first full pass.
+     - utilization check of the routed tile (not yet run)
+   * - R12
+     - The stated reason for the IR split read as if the tile took the larger share of area.
+     - minor
+     - Reworded. The tile takes the smaller share of the drop so that its grid stays light. The figures are
+       unchanged.
+     - IR check of each level at 0.6% and 1.8% (not yet run)
+   * - R13
+     - A malformed header was dropped with no copy, so no last copy reached the queue manager and the packet body
+       leaked.
+     - serious
+     - A malformed header gives exactly one copy with the last, first, malformed and discard flags and an empty
+       route.
+     - ``+test=directed``, ``+test=random``
+   * - R14
+     - With link priority alternating in every cycle, a ready pattern that frees one credit every second cycle
+       grants the same link each time and starves the other.
+     - moderate
+     - The refused link keeps priority until it is granted.
+     - ``+test=fairness``
+   * - R15
+     - At the entry of a group 2 or 3 tile, the tile's first flop takes the head flop's new bit in the same
+       shift, so the head flop's captured bit is lost and the two cannot be loaded apart (20 of 32 chains).
+     - serious
+     - Each head segment into group 2 or 3 ends in a scan-only flop on ``clk_core`` ahead of the entry latch.
+     - load, capture and unload simulation of the final netlist (not yet built)
+   * - R16
+     - ``test_mode`` forced every clock gate open, so gate enables were never exercised or timed in capture.
+     - moderate
+     - The gates take their test enable from ``scan_en``, which is low in capture, and the enables are timed in
+       that mode.
+     - capture-mode timing of the gate enables at both levels (not yet run)
+   * - R17
+     - ``scan_en`` was timed only against phase 0, and nothing ordered the last shift edges against the capture
+       edge, so group 3 could load functional data on its last shift.
+     - serious
+     - The changeover sequence in Interface, Test modes.
+     - load, capture and unload simulation of the final netlist (not yet built)
+   * - R18
+     - The ``DLLx1`` at a group 3 exit is closed across the tail flop's edge, so it holds a bit of its own. A
+       chain through group 3 has one shift stage more than its flops, and the unload repeats the tile's last
+       captured bit.
+     - minor
+     - None. No bit is lost and the hold margin stays 1.25 ns less the tile's insertion delay. The shift
+       simulation counts the extra stage (Specification, Scan).
+     - scan shift simulation of the final netlists (not yet built)
