@@ -1,0 +1,143 @@
+// Copy merge of one row
+
+module mce_copy_merge
+  import mce_pkg::*;
+#(
+  parameter int ROW = 0
+) (
+  input  logic                      clk,
+  input  logic                      reset_n,
+  input  logic                      scan_en,
+
+  // West tile
+  input  logic                      west_valid,
+  input  logic [COPY_BITS-1:0]      west_copy,
+  output logic                      west_grant,
+
+  // East tile
+  input  logic                      east_valid,
+  input  logic [COPY_BITS-1:0]      east_copy,
+  output logic                      east_grant,
+
+  // Configuration bus
+  input  logic                      config_write,
+  input  logic [7:0]                config_address,
+  input  logic [MAP_ENTRY_BITS-1:0] config_data,
+  output logic [MAP_ENTRY_BITS-1:0] config_read_data,
+
+  // Queue-manager link
+  output logic                      link_valid,
+  input  logic                      link_ready,
+  output logic [COPY_BITS-1:0]      link_copy,
+
+  // Statistics
+  output logic                      sent
+);
+
+  logic                      take;
+  logic                      move;
+  logic                      merge_valid;
+  logic                      merge_next_valid;
+  logic [COPY_BITS-1:0]      merge_copy;
+  logic [COPY_BITS-1:0]      source_copy;
+  logic [COPY_BITS-1:0]      mapped_copy;
+  logic [MAP_ENTRY_BITS-1:0] entry;
+  logic                      skid_valid;
+  logic                      skid_next_valid;
+  logic                      grant_allowed;
+  logic                      west_sure;
+  logic                      east_sure;
+  logic                      pick_east;
+  logic                      last_east;
+  logic                      merge_clk;
+
+  // Take the granted tile's copy
+  assign take = (west_grant & west_valid) | (east_grant & east_valid);
+  assign source_copy = east_grant ? east_copy : west_copy;
+
+  // Apply the source tile's port map
+  mce_port_map #(
+    .ROW (ROW)
+  ) u_port_map (
+    .clk            (clk),
+    .reset_n        (reset_n),
+    .scan_en        (scan_en),
+    .config_write   (config_write),
+    .config_address (config_address),
+    .config_data    (config_data),
+    .read_data      (config_read_data),
+    .lookup_east    (east_grant),
+    .lookup_port    (source_copy[DESC_PORT_LSB +: PORT_BITS]),
+    .lookup_entry   (entry)
+  );
+
+  always_comb begin
+    mapped_copy = source_copy;
+    mapped_copy[DESC_QUEUE_LSB +: QUEUE_BITS] = entry[QUEUE_BITS-1:0];
+    mapped_copy[DESC_TILE_LSB +: 3] = {east_grant, 2'(ROW)};
+    mapped_copy[DESC_DISCARD] = source_copy[DESC_DISCARD] | ~entry[QUEUE_BITS];
+  end
+
+  // Move the merge register into the link output
+  assign move = merge_valid & ~skid_valid;
+  assign merge_next_valid = take | (merge_valid & ~move);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      merge_valid <= 1'b0;
+    end else begin
+      merge_valid <= merge_next_valid;
+    end
+  end
+
+  mce_clock_gate u_merge_gate (
+    .clk         (clk),
+    .enable      (take | ~reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (merge_clk)
+  );
+
+  always_ff @(posedge merge_clk) begin
+    merge_copy <= mapped_copy;
+  end
+
+  // Register the link output
+  mce_link_output u_link_output (
+    .clk             (clk),
+    .reset_n         (reset_n),
+    .scan_en         (scan_en),
+    .move            (move),
+    .merge_copy      (merge_copy),
+    .skid_valid      (skid_valid),
+    .skid_next_valid (skid_next_valid),
+    .link_valid      (link_valid),
+    .link_ready      (link_ready),
+    .link_copy       (link_copy),
+    .sent            (sent)
+  );
+
+  // Grant only when the merge register will have room next edge
+  assign grant_allowed = ~merge_next_valid | ~skid_next_valid;
+
+  // Prefer a tile that will still hold its copy
+  // A tile being taken now may or may not have another copy, so it goes after one that surely has.
+  // With neither tile holding a copy the west tile is granted, ready for its next copy.
+  assign west_sure = west_valid & ~west_grant;
+  assign east_sure = east_valid & ~east_grant;
+  assign pick_east = (east_sure & (~west_sure | ~last_east)) | (~west_sure & ~east_sure & east_valid & east_grant);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      west_grant <= 1'b0;
+      east_grant <= 1'b0;
+      last_east <= 1'b0;
+    end else begin
+      west_grant <= grant_allowed & ~pick_east;
+      east_grant <= grant_allowed & pick_east;
+      if (take) begin
+        last_east <= east_grant;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,95 @@
+// Port maps of one row
+
+module mce_port_map
+  import mce_pkg::*;
+#(
+  parameter int ROW = 0
+) (
+  input  logic                      clk,
+  input  logic                      reset_n,
+  input  logic                      scan_en,
+
+  // Configuration bus
+  input  logic                      config_write,
+  input  logic [7:0]                config_address,
+  input  logic [MAP_ENTRY_BITS-1:0] config_data,
+  output logic [MAP_ENTRY_BITS-1:0] read_data,
+
+  // Lookup
+  input  logic                      lookup_east,
+  input  logic [PORT_BITS-1:0]      lookup_port,
+  output logic [MAP_ENTRY_BITS-1:0] lookup_entry
+);
+
+  logic                      bus_write;
+  logic [7:0]                bus_address;
+  logic [MAP_ENTRY_BITS-1:0] bus_data;
+  logic                      row_hit;
+  logic                      broadcast;
+  logic                      read_hit;
+  logic                      read_east;
+  logic [MAP_ENTRY_BITS-1:0] entries [2][PORTS];
+
+  // Register the bus beside the row
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      bus_write <= 1'b0;
+    end else begin
+      bus_write <= config_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bus_address <= config_address;
+    bus_data <= config_data;
+  end
+
+  // Decode the address
+  assign row_hit = ~bus_address[7] & (bus_address[5:4] == 2'(ROW));
+  assign broadcast = bus_address[7:4] == REG_MAP_BROADCAST[7:4];
+
+  // Store the entries
+  for (genvar c = 0; c < 2; c++) begin : g_column
+    for (genvar p = 0; p < PORTS; p++) begin : g_entry
+      logic                      write_entry;
+      logic                      entry_clk;
+      logic [MAP_ENTRY_BITS-1:0] entry;
+
+      assign write_entry = bus_write & (bus_address[3:0] == 4'(p)) & (broadcast | (row_hit & (bus_address[6] == 1'(c))));
+
+      mce_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (write_entry | ~reset_n),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        if (!reset_n) begin
+          entry <= '0;
+        end else begin
+          entry <= bus_data;
+        end
+      end
+
+      assign entries[c][p] = entry;
+    end
+  end
+
+  // Return the addressed entry
+  // A broadcast address reads tile 0, which is the west tile of row 0.
+  assign read_hit = row_hit | (broadcast & (ROW == 0));
+  assign read_east = ~bus_address[7] & bus_address[6];
+
+  always_ff @(posedge clk) begin
+    if (read_hit) begin
+      read_data <= entries[read_east][bus_address[3:0]];
+    end else begin
+      read_data <= '0;
+    end
+  end
+
+  // Look up the copy's entry
+  assign lookup_entry = entries[lookup_east][lookup_port];
+
+endmodule
