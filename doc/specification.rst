@@ -59,8 +59,8 @@ the scheduler must move from the last pick of one header to the first pick of th
 the crossbar still reads the remainder of the first header for its last copy.
 
 The copy scheduler holds the port set of the current slot and, in one cycle, picks the lowest remaining port and
-clears it. It stops picking when every copy-buffer entry and the copy in flight are accounted for, and it frees
-the slot and raises ``in_credit`` on the last pick. ``COPY_BUFFER_ENTRIES`` (``mce_pkg``) sets the buffer depth at
+clears it. Each pick reserves a place in the copy buffer or the output register, and picking stops while no
+place is free. The last pick of a header frees its slot and raises ``in_credit``. ``COPY_BUFFER_ENTRIES`` (``mce_pkg``) sets the buffer depth at
 4. Any depth from 2 to 8 keeps the throughput below, because a tile needs only half its capacity.
 
 A malformed header takes exactly one pick. It produces the single copy defined in Interface, Copies of a header,
@@ -125,10 +125,12 @@ Throughput
 ----------
 
 Link k carries the copies of tile k and tile 4+k only. At two copies per header, two headers per cycle give four
-copies per cycle, exactly one on each link. Each tile then produces 0.5 copies per cycle and accepts one header
-every 4 cycles, against its capacity of one copy per cycle. Once the copy buffers fill, every link is busy in
-every cycle with every link ready, so the engine carries 4 copies and 2 headers per cycle. The workload run of
-the testbench measures both figures.
+copies per cycle, exactly one on each link. Spread evenly, each tile then produces 0.5 copies per cycle and
+accepts one header every 4 cycles, against its capacity of one copy per cycle, so every tile has twice the rate
+that it needs. The allocator does not spread headers by rule. A tile whose link is busy fills its copy buffer,
+stops picking and returns no credit, so headers go to tiles with credit on other rows. Once the copy buffers fill,
+every link is busy in every cycle with every link ready, and the engine carries 4 copies and 2 headers per cycle.
+The workload run of the testbench measures both figures.
 
 Clocks and phase groups
 -----------------------
