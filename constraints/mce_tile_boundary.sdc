@@ -11,15 +11,13 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # Drivers and loads
-# The clock port has no driving cell, so that the Liberty views written from this file carry no driver delay in their arcs.
-set data_inputs [get_ports {in_valid in_header[*] in_sideband[*] out_grant rst_n scan_in[*]}]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports scan_en]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # Port budgets from the mean clock arrival
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
+set data_inputs [get_ports {in_valid in_header[*] in_sideband[*] out_grant rst_n scan_in[*]}]
 
 # Inputs leave E0 in the top's south band, up to 350 um away, and arrive 500 ps after the clock.
 set_input_delay {*}$outside -max 500 $data_inputs

@@ -26,6 +26,10 @@ sdc = ["constraints/mce_tile_capture.sdc"]
 
 # Port budgets of the tile's registered boundary
 [[timing.port]]
+name = "clk"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
 name = "in_*"
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.638]

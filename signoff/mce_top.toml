@@ -1,0 +1,149 @@
+include = ["signoff/mce_top.limits.toml", "signoff/mce_top.$variant.toml"]
+name = "mce_top-$variant"
+design = "design.json"
+
+# Eight tiles and about 214,000 placed cells: every tool gets three times its usual time
+patience = 3
+
+# Test clocks of fixed phase: shift staggers them by quarter periods, capture aligns them
+related_clocks = [["clk_core", "clk_reg", "clk_shift_1", "clk_shift_2", "clk_shift_3"]]
+
+# func or shift: the variants differ only in the mode and workload that set power and IR drop
+[vars]
+variant = "func"
+
+[files]
+synth = "build/mce_top/1_synth.v"
+odb = "build/mce_top/6_final.odb"
+gds = "build/mce_top/6_final.gds"
+
+# Every variant times all three modes
+[[mode]]
+name = "func"
+sdc = ["constraints/mce_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mce_top_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/mce_top_capture.sdc"]
+
+# Hardened tile, placed eight times
+[[macro]]
+name = "mce_tile"
+lef = "build/mce_tile/mce_tile.lef"
+gds = "build/mce_tile/6_final.gds"
+lib = { slow = "build/mce_tile/mce_tile_slow.lib", fast = "build/mce_tile/mce_tile_fast.lib", typical = "build/mce_tile/mce_tile_typical.lib" }
+model = ["rtl/mce_pkg.sv", "rtl/lib/mce_clock_gate.sv", "rtl/tile/mce_field_extractor.sv", "rtl/tile/mce_offset_decoder.sv", "rtl/tile/mce_copy_scheduler.sv", "rtl/tile/mce_rewrite_crossbar.sv", "rtl/tile/mce_tile.sv"]
+
+# Clock, reset and test ports
+[[timing.port]]
+name = "clk_*"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "test_mode"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_*"
+modes = ["func", "shift"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_*"
+modes = ["capture"]
+input_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func", "shift"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_en"
+modes = ["capture"]
+input_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.355]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# Data ports in the test modes keep their functional budgets
+[[timing.port]]
+name = "pl*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.355]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "qm*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 1.8]
+output_ns = [0.0, 1.8]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains, with their lockup latches, are stitched after global placement"
+
+# Register handshake between clk_reg and clk_core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_block.u_port.request_level"]
+reason = "four-phase request level, into a two-flop synchroniser on clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_block.u_access.acknowledge_level"]
+reason = "four-phase acknowledge level, into a two-flop synchroniser on clk_reg"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_block.u_port.held_*"]
+reason = "the command is held from the request's rise until the acknowledge falls, and the core samples it only when the synchronised request starts an access"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_block.u_access.read_data"]
+reason = "the read result is held from the end of the access, and the port samples it only when the synchronised acknowledge rises"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["func"]
+reason = "asynchronous outside resets, each into its domain's two-flop synchroniser"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["shift", "capture"]
+reason = "in test mode the reset bypass drives the registers straight from the pin, which the tester holds high in shift and drives on its clock in capture"
+
+# Test mode
+[[crossing]]
+scheme = "static"
+from = ["test_mode"]
+reason = "set by the test controller before any clock runs and held for the whole mode"
