@@ -44,7 +44,20 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=directed",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=maps",
+      "+test=back_to_back",
+      "+test=registers",
+      "+test=core_resets",
+      "+test=register_resets",
+      "+test=fairness",
+      "+test=shift"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/mce_model.py",

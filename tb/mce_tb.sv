@@ -165,6 +165,7 @@ module mce_tb;
   longint rec_last [SIDEBANDS];
   int accepted_order [SIDEBANDS];
   int accepted_total;
+  int headers_lost;
   int open_headers;
   int next_sideband;
 
@@ -360,8 +361,12 @@ module mce_tb;
   always @(posedge rst_core_n) begin
     if (core_in_reset) begin
       core_in_reset = 0;
+      headers_lost = 0;
       for (int s = 0; s < SIDEBANDS; s++) begin
-        if (rec_state[s] == STATE_OPEN) rec_state[s] = STATE_LOST;
+        if (rec_state[s] == STATE_OPEN) begin
+          rec_state[s] = STATE_LOST;
+          headers_lost++;
+        end
       end
       open_headers = 0;
       headers_accepted = '{0, 0};
@@ -955,7 +960,7 @@ module mce_tb;
     record_history = 0;
     check_back_to_back();
     if (!failed) $display("back-to-back: %0d header pairs due on one tile, %0d with the row partner idle", back_to_back_pairs, back_to_back_cases);
-    if (back_to_back_pairs == 0) fail("no tile received two headers back to back");
+    if (back_to_back_cases == 0) fail("no tile received two headers back to back with its row partner idle");
   endtask
 
   task automatic run_registers();
@@ -1038,6 +1043,8 @@ module mce_tb;
 
   task automatic run_core_resets();
     logic [31:0] data;
+    longint handshake_start;
+    int handshake_cycles;
 
     // Mid-traffic
     if (!failed) $display("resets: core reset in mid-traffic");
@@ -1050,8 +1057,9 @@ module mce_tb;
       wait_core(150 + random_below(100));
       #(period_ns * (random_below(100) / 100.0));
       reset_core();
-      if (!failed) $display("resets: released at %0t with %0d headers lost", $realtime, accepted_total);
-      wait_core(120);
+      wait_core(1);
+      if (!failed) $display("resets: released at %0t with %0d headers lost", $realtime, headers_lost);
+      wait_core(119);
       stop_sources();
       wait_drained(6000, "after a core reset");
       check_counters("after a core reset");
@@ -1059,8 +1067,12 @@ module mce_tb;
     end
 
     // Sweep over a register write
-    if (!failed) $display("resets: core reset at every offset of a register write");
-    for (int offset = 0; offset < 48; offset += 1) begin
+    // Measure one handshake, then sweep past its end
+    handshake_start = cycle;
+    register_write(8'h42, 32'h0);
+    handshake_cycles = int'(cycle - handshake_start);
+    if (!failed) $display("resets: core reset at every offset of a register write, %0d clk_core cycles each", handshake_cycles);
+    for (int offset = 0; offset <= handshake_cycles + 4; offset += 1) begin
       logic [31:0] value;
       longint acknowledged;
       longint asserted;
@@ -1112,6 +1124,8 @@ module mce_tb;
 
   task automatic run_register_resets();
     logic [31:0] data;
+    realtime handshake_time;
+    int handshake_cycles;
 
     // Register reset alone must not disturb traffic
     if (!failed) $display("resets: register reset at every offset of a write, traffic running");
@@ -1120,7 +1134,11 @@ module mce_tb;
     ready_percent = 80;
     send(0, SET_RANDOM, 100000, 0, 70);
     send(1, SET_MIXED, 100000, 0, 70);
-    for (int offset = 0; offset < 14; offset++) begin
+    handshake_time = $realtime;
+    register_write(8'h0F, 32'(map_now[8'h0F]));
+    handshake_cycles = int'(($realtime - handshake_time) / REG_PERIOD_NS);
+    if (!failed) $display("resets: a write takes %0d clk_reg cycles", handshake_cycles);
+    for (int offset = 0; offset <= handshake_cycles + 2; offset++) begin
       logic [MAP_ENTRY_BITS-1:0] old_value;
       logic [MAP_ENTRY_BITS-1:0] new_value;
       int e;
