@@ -13,7 +13,7 @@ read_db $::env(OPEN_DB)
 source $::env(ASAP7_PLATFORM)/setRC.tcl
 
 # Keep the kit's weak cells and unscanned flops out of repair
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFH* DFFL* DHLx* DLLx* ASYNC_DFF*}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFH* DFFL* DHLx* DLLx*}
 
 # Route M2 to M6, with the grid's M1 below; clocks from M4
 set_routing_layers -signal M2-M6 -clock M4-M6

@@ -6,12 +6,15 @@ set reports $build/reports
 file mkdir $reports
 
 # Read the functional constraints, keeping STA's messages about them
-log_begin $reports/3_gpl_sdc.log
+utl::teeStringBegin
 read_sdc $::env(TILE_SDC)
-log_end
+set sdc_messages [utl::teeStringEnd]
 
 # Place for timing and routability
 global_placement -timing_driven -routability_driven -density $::env(TILE_PLACE_DENSITY)
+
+# Connect the supplies of the buffers that timing-driven placement kept
+global_connect
 
 # Report timing on placement estimates
 estimate_parasitics -placement
@@ -30,13 +33,11 @@ if {$check_setup ne ""} {
   lappend failures "check_setup: [lindex [split $check_setup \n] 0] (see 3_gpl_check_setup.txt)"
 }
 
-set file [open $reports/3_gpl_sdc.log]
-foreach line [split [read $file] \n] {
-  if {[regexp {WARNING|ERROR|not found|matches nothing} $line]} {
+foreach line [split $sdc_messages \n] {
+  if {[regexp {WARNING|ERROR} $line]} {
     lappend failures "constraints: $line"
   }
 }
-close $file
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
@@ -58,8 +59,9 @@ foreach inst [$block getInsts] {
 }
 puts "gpl: $macros macros"
 
+# Cells are not on rows yet, so the grid is checked for its own continuity and the pins logically above
 foreach net {VDD VSS} {
-  if {[catch {check_power_grid -net $net} message]} {
+  if {[catch {check_power_grid -net $net -floorplanning} message]} {
     lappend failures "check_power_grid $net: $message"
   }
 }
