@@ -4,6 +4,7 @@
     "rtl/mce_pkg.sv",
     "rtl/lib/mce_clock_gate.sv",
     "rtl/lib/mce_clock_mux.sv",
+    "rtl/lib/mce_reset_flop.sv",
     "rtl/lib/mce_sync.sv",
     "rtl/tile/mce_field_extractor.sv",
     "rtl/tile/mce_offset_decoder.sv",
@@ -28,21 +29,53 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.888, "target_ns": 0.888},
-    {"port": "clk_reg", "period_ns": 4.0, "target_ns": 4.0},
-    {"port": "clk_shift_1", "period_ns": 5.0, "target_ns": 5.0},
-    {"port": "clk_shift_2", "period_ns": 5.0, "target_ns": 5.0},
-    {"port": "clk_shift_3", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "clk_core",
+      "period_ns": 0.888,
+      "target_ns": 0.888
+    },
+    {
+      "port": "clk_reg",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    },
+    {
+      "port": "clk_shift_1",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    },
+    {
+      "port": "clk_shift_2",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    },
+    {
+      "port": "clk_shift_3",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_reg_n", "active": "low", "sync": false}
+    {
+      "port": "rst_reg_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "mce_tb",
-    "files": ["tb/mce_tb.sv"],
+    "files": [
+      "tb/mce_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -63,7 +96,18 @@
   "model": "model/mce_model.py",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/mce_top_func.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/mce_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -20,30 +20,31 @@ module mce_allocator
   logic             have_first;
   logic             have_second;
   logic             priority_1;
-  logic             link_0_first;
-  logic             link_1_first;
-  logic [TILES-1:0] tile_0;
-  logic [TILES-1:0] tile_1;
+  logic [TILES-1:0] both_deliver;
+  logic [TILES-1:0] both_from_link_1;
+  logic             both_grant_0;
+  logic             both_grant_1;
 
   // Find the two lowest tiles with credit
-  // Only registered state feeds this, so the late link requests pass just the selects below.
   assign first_tile = available & ~(available - 1'b1);
   assign after_first = available & ~first_tile;
   assign second_tile = after_first & ~(after_first - 1'b1);
   assign have_first = |available;
   assign have_second = |after_first;
 
-  // Give the first tile to the link with priority
-  assign link_0_first = ~request_1 | ~priority_1;
-  assign link_1_first = ~request_0 | priority_1;
-  assign tile_0 = link_0_first ? first_tile : second_tile;
-  assign tile_1 = link_1_first ? first_tile : second_tile;
-  assign grant_0 = request_0 & (link_0_first ? have_first : have_second);
-  assign grant_1 = request_1 & (link_1_first ? have_first : have_second);
+  // Prepare the outcome for two requests
+  // The link with priority takes the first tile and the other link the second.
+  // Only registered state feeds these, so the late link requests pass just the selects below.
+  assign both_deliver = first_tile | second_tile;
+  assign both_from_link_1 = priority_1 ? first_tile : second_tile;
+  assign both_grant_0 = priority_1 ? have_second : have_first;
+  assign both_grant_1 = priority_1 ? have_first : have_second;
 
-  // Mark each tile's delivery
-  assign deliver = ({TILES{grant_0}} & tile_0) | ({TILES{grant_1}} & tile_1);
-  assign from_link_1 = {TILES{grant_1}} & tile_1;
+  // Select by the requests
+  assign grant_0 = request_0 & (request_1 ? both_grant_0 : have_first);
+  assign grant_1 = request_1 & (request_0 ? both_grant_1 : have_first);
+  assign deliver = (request_0 & request_1) ? both_deliver : ({TILES{request_0 | request_1}} & first_tile);
+  assign from_link_1 = {TILES{request_1}} & (request_0 ? both_from_link_1 : first_tile);
 
   // Keep priority with a refused link
   always_ff @(posedge clk) begin

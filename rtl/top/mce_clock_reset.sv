@@ -2,7 +2,9 @@
 
 module mce_clock_reset
   import mce_pkg::*;
-(
+#(
+  parameter int CORE_RESET_COPIES = 6
+) (
   input  logic             clk_core,
   input  logic             clk_reg,
   input  logic             clk_shift_1,
@@ -12,7 +14,7 @@ module mce_clock_reset
   input  logic             rst_reg_n,
   input  logic             test_mode,
 
-  output logic             core_reset_n,
+  output logic [CORE_RESET_COPIES-1:0] core_reset_n,
   output logic             reg_reset_n,
   output logic [TILES-1:0] tile_clk,
   output logic [TILES-1:0] tile_reset_n
@@ -44,19 +46,22 @@ module mce_clock_reset
 
   // Delay the top's reset by one flop
   // The tiles' reset passes one boundary flop, so the top and every tile enter and leave reset on the same edge.
-  always_ff @(posedge clk_core) begin
-    core_reset_n <= core_reset_early_n;
+  // Each unit of the top gets its own copy to keep the reset net local.
+  for (genvar u = 0; u < CORE_RESET_COPIES; u++) begin : g_core_reset
+    mce_reset_flop u_reset_flop (
+      .clk         (clk_core),
+      .reset_in_n  (core_reset_early_n),
+      .reset_out_n (core_reset_n[u])
+    );
   end
 
   // Drive each tile's reset from its own boundary flop
   for (genvar t = 0; t < TILES; t++) begin : g_tile_reset
-    (* keep *) logic boundary_reset_n;
-
-    always_ff @(posedge clk_core) begin
-      boundary_reset_n <= core_reset_early_n;
-    end
-
-    assign tile_reset_n[t] = boundary_reset_n;
+    mce_reset_flop u_reset_flop (
+      .clk         (clk_core),
+      .reset_in_n  (core_reset_early_n),
+      .reset_out_n (tile_reset_n[t])
+    );
   end
 
   // Select each tile's clock

@@ -42,6 +42,8 @@ module mce_copy_merge
   logic [COPY_BITS-1:0]      source_copy;
   logic [COPY_BITS-1:0]      mapped_copy;
   logic [MAP_ENTRY_BITS-1:0] entry;
+  logic [MAP_ENTRY_BITS-1:0] west_entry;
+  logic [MAP_ENTRY_BITS-1:0] east_entry;
   logic                      skid_valid;
   logic                      skid_next_valid;
   logic                      grant_allowed;
@@ -53,9 +55,10 @@ module mce_copy_merge
 
   // Take the granted tile's copy
   assign take = (west_grant & west_valid) | (east_grant & east_valid);
-  assign source_copy = east_grant ? east_copy : west_copy;
+  assign source_copy = ({COPY_BITS{west_grant}} & west_copy) | ({COPY_BITS{east_grant}} & east_copy);
 
-  // Apply the source tile's port map
+  // Look up both tiles' entries, then pick the granted one
+  // Both lookups start from the tile output registers, so the grant only drives the last select.
   mce_port_map #(
     .ROW (ROW)
   ) u_port_map (
@@ -66,11 +69,15 @@ module mce_copy_merge
     .config_address (config_address),
     .config_data    (config_data),
     .read_data      (config_read_data),
-    .lookup_east    (east_grant),
-    .lookup_port    (source_copy[DESC_PORT_LSB +: PORT_BITS]),
-    .lookup_entry   (entry)
+    .west_port      (west_copy[DESC_PORT_LSB +: PORT_BITS]),
+    .east_port      (east_copy[DESC_PORT_LSB +: PORT_BITS]),
+    .west_entry     (west_entry),
+    .east_entry     (east_entry)
   );
 
+  assign entry = east_grant ? east_entry : west_entry;
+
+  // Write the descriptor's merge fields
   always_comb begin
     mapped_copy = source_copy;
     mapped_copy[DESC_QUEUE_LSB +: QUEUE_BITS] = entry[QUEUE_BITS-1:0];

@@ -19,6 +19,7 @@ module mce_ingress
 
   // Tile ingress
   output logic [TILES-1:0]                     tile_valid,
+  output logic [TILES-1:0]                     tile_select_link_0,
   output logic [TILES-1:0]                     tile_select_link_1,
   output logic [HEADER_BITS+SIDEBAND_BITS-1:0] link_0_head,
   output logic [HEADER_BITS+SIDEBAND_BITS-1:0] link_1_head,
@@ -96,7 +97,9 @@ module mce_ingress
     end
   end
 
+  // Keep both selects as flops, one hot, so each link select is a plain AND-OR
   always_ff @(posedge clk) begin
+    tile_select_link_0 <= deliver & ~from_link_1;
     tile_select_link_1 <= from_link_1;
   end
 

@@ -16,9 +16,10 @@ module mce_port_map
   output logic [MAP_ENTRY_BITS-1:0] read_data,
 
   // Lookup
-  input  logic                      lookup_east,
-  input  logic [PORT_BITS-1:0]      lookup_port,
-  output logic [MAP_ENTRY_BITS-1:0] lookup_entry
+  input  logic [PORT_BITS-1:0]      west_port,
+  input  logic [PORT_BITS-1:0]      east_port,
+  output logic [MAP_ENTRY_BITS-1:0] west_entry,
+  output logic [MAP_ENTRY_BITS-1:0] east_entry
 );
 
   logic                      bus_write;
@@ -89,7 +90,8 @@ module mce_port_map
     end
   end
 
-  // Look up the copy's entry
-  assign lookup_entry = entries[lookup_east][lookup_port];
+  // Look up each tile's entry
+  assign west_entry = entries[0][west_port];
+  assign east_entry = entries[1][east_port];
 
 endmodule

@@ -53,11 +53,12 @@ module mce_top
 
   localparam int ENTRY_BITS = HEADER_BITS + SIDEBAND_BITS;
 
-  logic                      core_reset_n;
+  logic [5:0]                core_reset_n;
   logic                      reg_reset_n;
   logic [TILES-1:0]          tile_clk;
   logic [TILES-1:0]          tile_reset_n;
   logic [TILES-1:0]          tile_valid;
+  logic [TILES-1:0]          tile_select_link_0;
   logic [TILES-1:0]          tile_select_link_1;
   logic [ENTRY_BITS-1:0]     link_0_head;
   logic [ENTRY_BITS-1:0]     link_1_head;
@@ -79,7 +80,10 @@ module mce_top
   logic [COPY_BITS-1:0]      link_copy [QM_LINKS];
 
   // Synchronize resets, select tile clocks
-  mce_clock_reset u_clock_reset (
+  // Copies of the core reset: ingress, rows 0 to 3, register block
+  mce_clock_reset #(
+    .CORE_RESET_COPIES (6)
+  ) u_clock_reset (
     .clk_core     (clk_core),
     .clk_reg      (clk_reg),
     .clk_shift_1  (clk_shift_1),
@@ -97,7 +101,7 @@ module mce_top
   // Steer headers to the tiles
   mce_ingress u_ingress (
     .clk                (clk_core),
-    .reset_n            (core_reset_n),
+    .reset_n            (core_reset_n[0]),
     .scan_en            (scan_en),
     .pl0_valid          (pl0_valid),
     .pl0_ready          (pl0_ready),
@@ -108,6 +112,7 @@ module mce_top
     .pl1_header         (pl1_header),
     .pl1_sideband       (pl1_sideband),
     .tile_valid         (tile_valid),
+    .tile_select_link_0 (tile_select_link_0),
     .tile_select_link_1 (tile_select_link_1),
     .link_0_head        (link_0_head),
     .link_1_head        (link_1_head),
@@ -118,6 +123,7 @@ module mce_top
   // Place the tiles, each behind its link select
   for (genvar t = 0; t < TILES; t++) begin : g_link_select
     mce_link_select u_link_select (
+      .select_link_0 (tile_select_link_0[t]),
       .select_link_1 (tile_select_link_1[t]),
       .link_0_data   (link_0_head),
       .link_1_data   (link_1_head),
@@ -262,7 +268,7 @@ module mce_top
       .ROW (r)
     ) u_copy_merge (
       .clk              (clk_core),
-      .reset_n          (core_reset_n),
+      .reset_n          (core_reset_n[1 + r]),
       .scan_en          (scan_en),
       .west_valid       (tile_out_valid[r]),
       .west_copy        (tile_out_copy[r]),
@@ -295,7 +301,7 @@ module mce_top
     .clk_reg        (clk_reg),
     .reg_reset_n    (reg_reset_n),
     .clk_core       (clk_core),
-    .core_reset_n   (core_reset_n),
+    .core_reset_n   (core_reset_n[5]),
     .scan_en        (scan_en),
     .reg_req        (reg_req),
     .reg_write      (reg_write),
