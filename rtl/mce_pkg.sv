@@ -21,7 +21,7 @@ package mce_pkg;
   localparam int TILE_SCAN_CHAINS = 4;
 
   // Copy buffer depth per tile, 2 to 8
-  localparam int COPY_BUFFER_ENTRIES = 4;
+  localparam int COPY_BUFFER_ENTRIES = 8;
 
   // Headers a tile can hold from its input register on
   localparam int TILE_CREDITS = 3;

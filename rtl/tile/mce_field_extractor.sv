@@ -16,6 +16,7 @@ module mce_field_extractor
   output logic [PORTS-1:0]         field_ports,
   output logic                     field_bitmap,
   output logic                     field_malformed,
+  output logic [4:0]               child_count,
 
   // Slot load
   input  logic                     load,
@@ -33,8 +34,6 @@ module mce_field_extractor
   logic [1:0][3:0]          octet_count;
   logic [4:0]               port_count;
   logic                     length_error;
-  logic [4:0]               field_shift;
-  logic [ROUTE_BYTES*8-1:0] remainder;
 
   // Decode descriptor
   assign kind = header[HEADER_BITS-1 -: 2];
@@ -69,9 +68,8 @@ module mce_field_extractor
 
   assign field_malformed = !(field_bitmap || tree) || field_ports == '0 || (tree && length_error);
 
-  // Shift remainder to byte 0
-  assign field_shift = tree ? port_count : 5'd0;
-  assign remainder = header[ROUTE_BYTES*8-1:0] << {field_shift, 3'b000};
+  // Count length bytes
+  assign child_count = port_count;
 
   // Hold two headers
   for (genvar s = 0; s < 2; s++) begin : g_slot
@@ -87,7 +85,7 @@ module mce_field_extractor
     );
 
     always_ff @(posedge slot_clk) begin
-      route <= remainder;
+      route <= header[ROUTE_BYTES*8-1:0];
       route_sideband <= sideband;
     end
 

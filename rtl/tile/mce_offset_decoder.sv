@@ -9,6 +9,7 @@ module mce_offset_decoder
 
   // Child lengths
   input  logic [PORTS*8-1:0]      lengths,
+  input  logic [4:0]              child_count,
   output logic [PORTS:1]          length_over,
 
   // Slot load
@@ -59,24 +60,26 @@ module mce_offset_decoder
     assign length_over[m] = prefix[m-1][5] | (prefix[m-1][4:0] >= 5'(30 - m));
   end
 
-  // Gather starts and sizes
-  logic [(PORTS-1)*5-1:0] next_start;
-  logic [PORTS*5-1:0]     next_size;
+  // Skip the length bytes
+  logic [PORTS*5-1:0] next_start;
+  logic [PORTS*5-1:0] next_size;
 
   for (genvar k = 0; k < PORTS; k++) begin : g_child
-    if (k > 0) begin : g_start
-      assign next_start[(k-1)*5 +: 5] = prefix[k-1][4:0];
+    if (k == 0) begin : g_first
+      assign next_start[4:0] = child_count;
+    end else begin : g_rest
+      assign next_start[k*5 +: 5] = child_count + prefix[k-1][4:0];
     end
     assign next_size[k*5 +: 5] = length_byte[k][4:0];
   end
 
   // Slot storage
-  logic [1:0][(PORTS-1)*5-1:0] slot_start;
+  logic [1:0][PORTS*5-1:0] slot_start;
   logic [1:0][PORTS*5-1:0]     slot_size;
 
   for (genvar s = 0; s < 2; s++) begin : g_slot
     logic                   slot_clk;
-    logic [(PORTS-1)*5-1:0] start;
+    logic [PORTS*5-1:0]     start;
     logic [PORTS*5-1:0]     size;
 
     mce_clock_gate u_slot_gate (
@@ -99,7 +102,7 @@ module mce_offset_decoder
   logic [PORTS*5-1:0] start_table;
   logic [PORTS*5-1:0] size_table;
 
-  assign start_table = select_slot ? {slot_start[1], 5'd0} : {slot_start[0], 5'd0};
+  assign start_table = select_slot ? slot_start[1] : slot_start[0];
   assign size_table = select_slot ? slot_size[1] : slot_size[0];
   assign child_start = start_table[select_position*5 +: 5];
   assign child_size = size_table[select_position*5 +: 5];
