@@ -19,14 +19,14 @@ Level       Unit              Function
 =========== ================= ==================================================================================
 mce_top     ingress steering  Takes a header from each parser link into a skid buffer, keeps a credit counter
                               for each tile, and grants each valid link a different tile that has credit
-mce_tile    field extractor   Decodes the descriptor, checks the field, and shifts the remainder of the header
-                              to byte 0. Holds two headers
-mce_tile    offset decoder    Forms the prefix sum over the child lengths, giving each child's start and size
-                              in the remainder. Works beside the extractor in the same stage
+mce_tile    field extractor   Decodes the descriptor, counts and checks the field, and keeps bytes 3 to 31 of
+                              the header in one of two header slots
+mce_tile    offset decoder    Forms the prefix sum over the child lengths, giving each child's start and size.
+                              Works beside the extractor in the same stage
 mce_tile    copy scheduler    Picks and clears the lowest remaining port of the current header, one port per
                               cycle, owns the copy buffer and returns a credit when a header slot frees
-mce_tile    rewrite crossbar  Selects the picked child's bytes of the remainder into byte 0 onward, zero-fills
-                              the rest and writes the tile's part of the descriptor
+mce_tile    rewrite crossbar  Shifts the slot's 29 bytes left by the child's start, clears the bytes from its
+                              size on and writes the tile's part of the descriptor
 mce_top     copy merge        One for each queue-manager link. Grants one of its row's two tiles, applies the
                               port map of that tile and writes the queue identifier, tile number and discard flag
 mce_top     register block    Runs the register port on ``clk_reg``, carries each access into ``clk_core``,
@@ -53,22 +53,33 @@ delivered with ``in_valid`` and returned for each cycle in which ``in_credit`` i
 Tile
 ~~~~
 
-A header is captured in the tile's input register at the spine edge. The field extractor and the offset decoder
-work on it in the same stage and load their results into one of two header slots. Two slots are needed because
-the scheduler must move from the last pick of one header to the first pick of the next without a bubble, while
-the crossbar still reads the remainder of the first header for its last copy.
+A header is captured in the tile's input register at the spine edge and moves into an empty header slot on the
+next edge. The extractor decodes the kind, counts the port set (n) and checks the field. The offset decoder forms
+the prefix sums P(k) = L(0) + ... + L(k-1) of the 16 length bytes in a tree of 5-bit adders, and each slot keeps
+the start of child k as n + P(k), counted from header byte 3, with its size L(k). The slot holds header bytes 3 to
+31 unshifted, so the crossbar removes the tree field and places the subtree with a single shift. A bitmap copy
+takes start 0 and size 29.
 
-The copy scheduler holds the port set of the current slot and, in one cycle, picks the lowest remaining port and
-clears it. Each pick reserves a place in the copy buffer or the output register, and picking stops while no
-place is free. The last pick of a header frees its slot and raises ``in_credit``. ``COPY_BUFFER_ENTRIES`` (``mce_pkg``) sets the buffer depth at
-4. Any depth from 2 to 8 keeps the throughput below, because a tile needs only half its capacity.
+Two slots are needed because the scheduler must move from the last pick of one header to the first pick of the
+next without a bubble. A slot's valid clears on the edge of its last pick, but its data stays until the slot is
+loaded again, and the crossbar reads it in the cycle after the pick, before that can happen. The next header can
+therefore enter the slot one cycle after the last pick, and one-copy headers also follow each other without a
+bubble.
+
+The copy scheduler reads the slot that its head pointer names and, in one cycle, picks the lowest remaining port
+and clears it. Each pick takes a token from a count that starts at ``COPY_BUFFER_ENTRIES`` + 1, the buffer
+entries and the output register, and each copy that moves to the merge returns one in the same cycle. Picking
+stops while no token is left, so the buffer never overflows. A token returns 3 cycles after its pick, so 3 tokens
+already sustain one copy per cycle, and every depth that the package allows (2 to 8) keeps full throughput.
+``COPY_BUFFER_ENTRIES`` is 8 in ``mce_pkg``. The last pick of a header clears its slot and raises ``in_credit``
+for one cycle. Copies of one header leave in ascending port order, and a tile's headers leave in arrival order.
 
 A malformed header takes exactly one pick. It produces the single copy defined in Interface, Copies of a header,
 and raises ``stat_malformed`` for one cycle. A header that was dropped with no copy at all would leave the
 packet body in the queue manager, because no copy would carry the last-copy flag.
 
-The rewrite crossbar is a 32-byte select driven by the picked child's start and size. It is the congestion hot
-spot of the tile, and the floorplan below gives it a region of lower placement density.
+The rewrite crossbar is a 29-byte shifter driven by the picked child's start and size, 232 bits wide. It is the
+congestion hot spot of the tile, and the floorplan below gives it a region of lower placement density.
 
 Copy merge and port maps
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -131,6 +142,24 @@ that it needs. The allocator does not spread headers by rule. A tile whose link 
 stops picking and returns no credit, so headers go to tiles with credit on other rows. Once the copy buffers fill,
 every link is busy in every cycle with every link ready, and the engine carries 4 copies and 2 headers per cycle.
 The workload run of the testbench measures both figures.
+
+A tile holds ``TILE_CREDITS`` (3) headers from its input register on: the input register and the two slots. A
+credit returns on the edge of a header's last pick, and the next header on that credit reaches the input register
+4 + c cycles after the first one did, for a header of c copies. The top's share of that loop is one register for
+``in_credit``, the allocator's grant into E0 and the step from E0 to E1.
+
+================================= ===================================================================
+Case                              Result
+================================= ===================================================================
+two-copy headers, one per 4       a credit is held 6 cycles, so 2 credits are enough
+cycles (the workload)
+two-copy headers back to back     3 headers in 6 cycles, one copy per cycle
+one-copy headers back to back     3 headers in 5 cycles after the first three, which leave on
+                                  consecutive cycles
+================================= ===================================================================
+
+The third credit is the input register itself. It also lets a tile take a header while both of its slots are
+busy.
 
 Clocks and phase groups
 -----------------------
@@ -404,6 +433,9 @@ Tile ports             Budget
 ====================== ===================================================================================
 inputs                 arrive up to 500 ps after the clock, because they come from E0 in the south band, up
                        to about 350 um away
+``out_grant``          arrives within 250 ps of the clock, because the merge register that drives it is within
+                       20 um. Inside the tile it feeds the pick enable and the clock-gate enables of the output
+                       register and the buffer entries, about 5 gate levels and 60 loads
 outputs                leave within 250 ps of the clock, because the merge register is within 20 um
 clock                  the top's tree delivers the tile's clock pin early by the tile's own insertion delay,
                        so that top registers and tile port registers see the same arrival within 20 ps
