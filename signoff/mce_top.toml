@@ -111,12 +111,12 @@ reason = "scan flops are swapped in after the floorplan and the chains, with the
 # Register handshake between clk_reg and clk_core
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_register_block.u_port.request_level"]
+from = ["u_register_block.u_port.request_level*"]
 reason = "four-phase request level, into a two-flop synchroniser on clk_core"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_register_block.u_access.acknowledge_level"]
+from = ["u_register_block.u_access.acknowledge_level*"]
 reason = "four-phase acknowledge level, into a two-flop synchroniser on clk_reg"
 
 [[crossing]]
@@ -126,7 +126,7 @@ reason = "the command is held from the request's rise until the acknowledge fall
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_register_block.u_access.read_data"]
+from = ["u_register_block.u_access.read_data*"]
 reason = "the read result is held from the end of the access, and the port samples it only when the synchronised acknowledge rises"
 
 # Resets
