@@ -11,6 +11,8 @@ module mce_tb;
   localparam int SET_RANDOM = 2;
   localparam int SET_SINGLE = 3;
   localparam int SET_MIXED = 4;
+  localparam int SET_FULL = 5;
+  localparam int SET_WRAP = 6;
 
   // Map images, in the order of tests/cases/maps.hex
   localparam int MAP_UNIFORM = 0;
@@ -24,9 +26,9 @@ module mce_tb;
   localparam int HISTORY = 32768;
   localparam int ENTRIES = TILES * PORTS;
 
-  // Edges high a reset assertion by which the handshake outputs must be low
-  localparam int CORE_RESET_ENTRY = 8;
-  localparam int REG_RESET_ENTRY = 5;
+  // Edges after a reset assertion by which the handshake outputs must be low
+  localparam int CORE_RESET_ENTRY = 5;
+  localparam int REG_RESET_ENTRY = 4;
 
   // Copies past the merge that may still carry a replaced map entry
   localparam int MAP_COPIES_IN_FLIGHT = 4;
@@ -192,6 +194,12 @@ module mce_tb;
   longint copies_sent [4];
   longint malformed_accepted;
   longint link_transfers [4];
+  longint tile_transfers [TILES];
+  int same_tile_run [4];
+  int same_tile_run_maximum;
+  bit run_tracking;
+  int tracked_copies [4];
+  int last_tile [4];
   int latency_maximum;
   int latency_minimum;
   int latency_samples;
@@ -470,6 +478,15 @@ module mce_tb;
           link_standing[k][cycle - 1 - history_start] = valid[k];
         if (valid[k] && ready[k]) begin
           check_copy(k, copy[k], standing_since[k]);
+          tile_transfers[copy[k][11:9]]++;
+          same_tile_run[k] = last_tile[k] == int'(copy[k][11:9]) ? same_tile_run[k] + 1 : 1;
+          last_tile[k] = int'(copy[k][11:9]);
+          // Skip the copies that already stood past the merge
+          if (run_tracking && tracked_copies[k] < 68) begin
+            tracked_copies[k]++;
+            if (tracked_copies[k] == 4) same_tile_run[k] = 1;
+            if (tracked_copies[k] > 4 && same_tile_run[k] > same_tile_run_maximum) same_tile_run_maximum = same_tile_run[k];
+          end
           link_transfers[k]++;
           copies_sent[k]++;
         end
@@ -811,6 +828,7 @@ module mce_tb;
 
   // Runs
   task automatic run_workload();
+    longint tiles_start [TILES];
     longint window_start;
     longint window_cycles;
     longint copies_start;
@@ -828,12 +846,16 @@ module mce_tb;
     copies_start = link_transfers[0] + link_transfers[1] + link_transfers[2] + link_transfers[3];
     headers_start = headers_accepted[0] + headers_accepted[1];
     if (!failed) $display("FIGURE workload_window_from_ns %0d", longint'($realtime));
+    tiles_start = tile_transfers;
     wait_core(int'(window_cycles));
     copies_end = link_transfers[0] + link_transfers[1] + link_transfers[2] + link_transfers[3];
     headers_end = headers_accepted[0] + headers_accepted[1];
     if (!failed) $display("FIGURE workload_window_to_ns %0d", longint'($realtime));
     if (!failed) $display("FIGURE copies_per_kcycle %0d", (copies_end - copies_start) * 1000 / (cycle - window_start));
     if (!failed) $display("FIGURE headers_per_kcycle %0d", (headers_end - headers_start) * 1000 / (cycle - window_start));
+
+    for (int t = 0; t < TILES; t++)
+      if (!failed) $display("workload: tile %0d sent %0d copies in the window", t, tile_transfers[t] - tiles_start[t]);
     stop_sources();
     wait_drained(2000, "workload");
     if (!failed) $display("workload: %0d headers, %0d copies checked", accepted_total, link_transfers[0] + link_transfers[1] + link_transfers[2] + link_transfers[3]);
@@ -873,6 +895,14 @@ module mce_tb;
     send(0, SET_DIRECTED, (count + 1) / 2, 1, 70);
     send(1, SET_DIRECTED, count / 2, 1, 70);
     wait_drained(20000, "directed, uniform map");
+
+    // Length sums that reach 32 at one adder node, spread over every tile
+    if (!failed) $display("directed: tree lengths adding up to 32 in one pair");
+    ready_mode = READY_RANDOM;
+    ready_percent = 40;
+    send(0, SET_WRAP, 500, 0, 100);
+    send(1, SET_WRAP, 500, 0, 100);
+    wait_drained(20000, "directed, length sums of 32");
     check_counters("directed");
   endtask
 
@@ -1049,14 +1079,22 @@ module mce_tb;
     // Mid-traffic
     if (!failed) $display("resets: core reset in mid-traffic");
     load_map(MAP_UNIFORM, 1);
-    for (int i = 0; i < 3; i++) begin
+    for (int i = 0; i < 4; i++) begin
       ready_mode = i == 1 ? READY_HIGH : READY_RANDOM;
       ready_percent = 50;
       send(0, SET_RANDOM, 100000, 0, 90);
       send(1, SET_WORKLOAD, 100000, 0, 90);
+
+      // Fill every copy buffer before the last reset
+      if (i == 3) begin
+        ready_mode = READY_LOW;
+        send(0, SET_FULL, 100000, 0, 100);
+        send(1, SET_FULL, 100000, 0, 100);
+      end
       wait_core(150 + random_below(100));
       #(period_ns * (random_below(100) / 100.0));
       reset_core();
+      ready_mode = READY_HIGH;
       wait_core(1);
       if (!failed) $display("resets: released at %0t with %0d headers lost", $realtime, headers_lost);
       wait_core(119);
@@ -1089,7 +1127,7 @@ module mce_tb;
           asserted = cycle;
           reset_core();
 
-          // Access in the first cycle high the reset ends
+          // Access in the first cycle after the reset ends
           send(offset % 2, SET_SINGLE, 1, 0, 100);
         end
       join
@@ -1105,7 +1143,7 @@ module mce_tb;
       map_now[8'h42] = data[8:0];
     end
 
-    // Register access in the first clk_reg cycle high a core reset
+    // Register access in the first clk_reg cycle after a core reset
     if (!failed) $display("resets: register access right after a core reset");
     for (int i = 0; i < 4; i++) begin
       register_write(8'h11, 32'h1AB);
@@ -1155,7 +1193,7 @@ module mce_tb;
         end
       join
 
-      // Access in the first cycle high the reset ends
+      // Access in the first cycle after the reset ends
       register_read(8'(e), data);
       if (data[8:0] !== old_value && data[8:0] !== new_value)
         fail($sformatf("offset %0d: entry %h after a register reset, expected %h or %h", offset, data, old_value, new_value));
@@ -1193,8 +1231,34 @@ module mce_tb;
 
   task automatic run_fairness();
     int share;
+    int capacity;
     longint first [2];
     longint count [2];
+    // Every link held: each tile takes TILE_CREDITS sixteen-copy headers and
+    // cannot finish any of them, and each skid buffer holds two more
+    if (!failed) $display("fairness: every link held, headers of sixteen copies");
+    ready_mode = READY_LOW;
+    first = '{headers_accepted[0], headers_accepted[1]};
+    send(0, SET_FULL, 100, 0, 100);
+    send(1, SET_FULL, 100, 0, 100);
+    wait_core(300);
+    capacity = int'(headers_accepted[0] + headers_accepted[1] - first[0] - first[1]);
+    if (!failed) $display("fairness: %0d headers taken with every link held", capacity);
+    if (capacity != TILES * TILE_CREDITS + 4)
+      fail($sformatf("fairness: %0d headers taken with every link held, expected %0d", capacity, TILES * TILE_CREDITS + 4));
+    stop_sources();
+
+    // Both tiles of every row now hold copies, so the merge must alternate
+    run_tracking = 1;
+    tracked_copies = '{0, 0, 0, 0};
+    same_tile_run_maximum = 0;
+    ready_mode = READY_HIGH;
+    wait_drained(4000, "fairness, capacity");
+    run_tracking = 0;
+    if (!failed) $display("fairness: longest run of copies from one tile of a row %0d", same_tile_run_maximum);
+    if (same_tile_run_maximum > 2)
+      fail($sformatf("fairness: %0d copies in a row from one tile while both tiles of its row held copies", same_tile_run_maximum));
+
     if (!failed) $display("fairness: one queue-manager link ready at a time, both parser links valid");
     ready_mode = READY_PULSE;
     pulse_period = 5;
@@ -1256,7 +1320,7 @@ module mce_tb;
     if (!failed) $display("FIGURE shift_window_to_ns %0d", longint'($realtime));
     for (int c = 0; c < TOP_SCAN_CHAINS; c++) begin
       if (changes[c] != 0 && toggles[c] < shift_cycles / 4)
-        fail($sformatf("shift: scan_out[%0d] stopped alternating %0d cycles low the end", c, toggles[c]));
+        fail($sformatf("shift: scan_out[%0d] stopped alternating %0d cycles before the end", c, toggles[c]));
     end
     if (!failed) $display("shift: %0d scan outputs alternating, %0d constant", count_nonzero(changes), TOP_SCAN_CHAINS - count_nonzero(changes));
   endtask
@@ -1295,6 +1359,12 @@ module mce_tb;
     headers_accepted = '{0, 0};
     copies_sent = '{0, 0, 0, 0};
     link_transfers = '{0, 0, 0, 0};
+    tile_transfers = '{0, 0, 0, 0, 0, 0, 0, 0};
+    same_tile_run = '{0, 0, 0, 0};
+    last_tile = '{-1, -1, -1, -1};
+    same_tile_run_maximum = 0;
+    run_tracking = 0;
+    tracked_copies = '{0, 0, 0, 0};
     malformed_accepted = 0;
     latency_maximum = 0;
     latency_minimum = 1000;
@@ -1373,7 +1443,7 @@ module mce_tb;
     $readmemh("tests/cases/headers.hex", header_memory);
     $readmemh("tests/cases/copies.hex", copy_memory);
     $readmemh("tests/cases/maps.hex", map_memory);
-    for (int set = SET_WORKLOAD; set <= SET_MIXED; set++)
+    for (int set = SET_WORKLOAD; set <= SET_WRAP; set++)
       if (set_count(set) == 0) fail($sformatf("vector set %0d is empty, tests/cases not read", set));
 
     start_clocks();
