@@ -69,7 +69,7 @@ module mce_ingress
     mce_credit_counter u_credit (
       .clk       (clk),
       .reset_n   (reset_n),
-      .spend     (deliver[t]),
+      .delivered (tile_valid[t]),
       .refund    (tile_credit[t]),
       .available (available[t])
     );

@@ -29,6 +29,7 @@ module mce_port_map
   logic                      broadcast;
   logic                      read_hit;
   logic                      read_east;
+  logic [MAP_ENTRY_BITS-1:0] column_read [2];
   logic [MAP_ENTRY_BITS-1:0] entries [2][PORTS];
 
   // Register the bus beside the row
@@ -77,14 +78,20 @@ module mce_port_map
     end
   end
 
-  // Return the addressed entry
+  // Return the addressed entry in two steps
+  // The access sequencer waits for both steps, so the wide read select gets a cycle of its own.
+  always_ff @(posedge clk) begin
+    column_read[0] <= entries[0][bus_address[3:0]];
+    column_read[1] <= entries[1][bus_address[3:0]];
+  end
+
   // A broadcast address reads tile 0, which is the west tile of row 0.
   assign read_hit = row_hit | (broadcast & (ROW == 0));
   assign read_east = ~bus_address[7] & bus_address[6];
 
   always_ff @(posedge clk) begin
     if (read_hit) begin
-      read_data <= entries[read_east][bus_address[3:0]];
+      read_data <= column_read[read_east];
     end else begin
       read_data <= '0;
     end

@@ -25,6 +25,7 @@ module mce_register_access
   input  logic [31:0]               counter_value [7]
 );
 
+  // Allow for the bus register, the two map read steps and the return
   localparam int LAST_STEP = 3;
 
   logic        busy;
