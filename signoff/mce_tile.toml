@@ -75,9 +75,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
-
-# Constant outputs
-[[allow]]
-what = "constant_output"
-names = ["out_copy[23]", "out_copy[22]", "out_copy[21]", "out_copy[20]", "out_copy[19]", "out_copy[18]", "out_copy[17]", "out_copy[16]", "out_copy[11]", "out_copy[10]", "out_copy[9]"]
-reason = "the queue identifier (bits 23:16) and the tile number (bits 11:9) are written by the copy merge in the top, so the tile drives them low"
