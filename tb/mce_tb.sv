@@ -1207,6 +1207,21 @@ module mce_tb;
     wait_drained(8000, "register resets");
     check_counters("after register resets");
 
+    // Requests once the register domain is in reset are ignored
+    if (!failed) $display("resets: a write request held through a register reset");
+    @(negedge clk_reg);
+    rst_reg_n = 0;
+    repeat (REG_RESET_ENTRY) @(negedge clk_reg);
+    reg_write = 1;
+    reg_addr = 8'h2C;
+    reg_wdata = 32'h1F0;
+    reg_req = 1;
+    repeat (REG_RESET_CYCLES + 2) @(negedge clk_reg);
+    reg_req = 0;
+    @(negedge clk_reg);
+    rst_reg_n = 1;
+    expect_read(8'h2C, 32'(map_now[8'h2C]), "entry after a request in a register reset");
+
     // Both together in mid-traffic
     if (!failed) $display("resets: both resets together in mid-traffic");
     send(0, SET_RANDOM, 100000, 0, 90);
