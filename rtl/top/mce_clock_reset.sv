@@ -5,19 +5,19 @@ module mce_clock_reset
 #(
   parameter int CORE_RESET_COPIES = 6
 ) (
-  input  logic             clk_core,
-  input  logic             clk_reg,
-  input  logic             clk_shift_1,
-  input  logic             clk_shift_2,
-  input  logic             clk_shift_3,
-  input  logic             rst_core_n,
-  input  logic             rst_reg_n,
-  input  logic             test_mode,
+  input  logic                         clk_core,
+  input  logic                         clk_reg,
+  input  logic                         clk_shift_1,
+  input  logic                         clk_shift_2,
+  input  logic                         clk_shift_3,
+  input  logic                         rst_core_n,
+  input  logic                         rst_reg_n,
+  input  logic                         test_mode,
 
   output logic [CORE_RESET_COPIES-1:0] core_reset_n,
-  output logic             reg_reset_n,
-  output logic [TILES-1:0] tile_clk,
-  output logic [TILES-1:0] tile_reset_n
+  output logic                         reg_reset_n,
+  output logic [TILES-1:0]             tile_clk,
+  output logic [TILES-1:0]             tile_reset_n
 );
 
   logic core_reset_synced_n;

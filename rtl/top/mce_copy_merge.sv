@@ -78,12 +78,15 @@ module mce_copy_merge
   assign entry = east_grant ? east_entry : west_entry;
 
   // Write the descriptor's merge fields
-  always_comb begin
-    mapped_copy = source_copy;
-    mapped_copy[DESC_QUEUE_LSB +: QUEUE_BITS] = entry[QUEUE_BITS-1:0];
-    mapped_copy[DESC_TILE_LSB +: 3] = {east_grant, 2'(ROW)};
-    mapped_copy[DESC_DISCARD] = source_copy[DESC_DISCARD] | ~entry[QUEUE_BITS];
-  end
+  assign mapped_copy = {
+    source_copy[COPY_BITS-1:DESC_QUEUE_LSB+QUEUE_BITS],
+    entry[QUEUE_BITS-1:0],
+    source_copy[DESC_PORT_LSB +: PORT_BITS],
+    east_grant,
+    2'(ROW),
+    source_copy[DESC_TILE_LSB-1:DESC_DISCARD+1],
+    source_copy[DESC_DISCARD] | ~entry[QUEUE_BITS]
+  };
 
   // Move the merge register into the link output
   assign move = merge_valid & ~skid_valid;

@@ -28,18 +28,18 @@ module mce_register_access
   // Allow for the bus register, the two map read steps and the return
   localparam int LAST_STEP = 3;
 
-  logic        busy;
-  logic [1:0]  step;
-  logic        command_write;
-  logic [7:0]  command_address;
+  logic                      busy;
+  logic [1:0]                step;
+  logic                      command_write;
+  logic [7:0]                command_address;
   logic [MAP_ENTRY_BITS-1:0] command_data;
-  logic        begin_access;
-  logic        end_access;
-  logic        map_access;
-  logic        counter_access;
-  logic [2:0]  counter_index;
+  logic                      begin_access;
+  logic                      end_access;
+  logic                      map_access;
+  logic                      counter_access;
+  logic [2:0]                counter_index;
   logic [MAP_ENTRY_BITS-1:0] map_value;
-  logic [31:0] read_value;
+  logic [31:0]               read_value;
 
   // Begin on a new request, end after the map round trip
   assign begin_access = ~busy & ~acknowledge_level & request_synced;

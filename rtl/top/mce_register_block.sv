@@ -29,16 +29,16 @@ module mce_register_block
   input  logic [TILES-1:0]          malformed
 );
 
-  logic        request_level;
-  logic        request_synced;
-  logic        acknowledge_level;
-  logic        acknowledge_synced;
-  logic        held_write;
-  logic [7:0]  held_address;
+  logic                      request_level;
+  logic                      request_synced;
+  logic                      acknowledge_level;
+  logic                      acknowledge_synced;
+  logic                      held_write;
+  logic [7:0]                held_address;
   logic [MAP_ENTRY_BITS-1:0] held_data;
-  logic [31:0] read_data;
-  logic [6:0]  counter_clear;
-  logic [31:0] counter_value [7];
+  logic [31:0]               read_data;
+  logic [6:0]                counter_clear;
+  logic [31:0]               counter_value [7];
 
   // Run the port on clk_reg
   mce_register_port u_port (

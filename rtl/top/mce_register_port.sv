@@ -3,25 +3,25 @@
 module mce_register_port
   import mce_pkg::*;
 (
-  input  logic        clk,
-  input  logic        reset_n,
-  input  logic        scan_en,
+  input  logic                      clk,
+  input  logic                      reset_n,
+  input  logic                      scan_en,
 
   // Register port
-  input  logic        reg_req,
-  input  logic        reg_write,
-  input  logic [7:0]  reg_addr,
-  input  logic [31:0] reg_wdata,
-  output logic        reg_ack,
-  output logic [31:0] reg_rdata,
+  input  logic                      reg_req,
+  input  logic                      reg_write,
+  input  logic [7:0]                reg_addr,
+  input  logic [31:0]               reg_wdata,
+  output logic                      reg_ack,
+  output logic [31:0]               reg_rdata,
 
   // Crossing to the core
-  output logic        request_level,
-  output logic        held_write,
-  output logic [7:0]  held_address,
+  output logic                      request_level,
+  output logic                      held_write,
+  output logic [7:0]                held_address,
   output logic [MAP_ENTRY_BITS-1:0] held_data,
-  input  logic        acknowledge_synced,
-  input  logic [31:0] read_data
+  input  logic                      acknowledge_synced,
+  input  logic [31:0]               read_data
 );
 
   logic start;
