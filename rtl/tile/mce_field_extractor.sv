@@ -16,7 +16,7 @@ module mce_field_extractor
   output logic [PORTS-1:0]         field_ports,
   output logic                     field_bitmap,
   output logic                     field_malformed,
-  output logic [4:0]               child_count,
+  output logic [4:0]               port_count,
 
   // Slot load
   input  logic                     load,
@@ -32,7 +32,6 @@ module mce_field_extractor
   logic [7:0][1:0]          pair_count;
   logic [3:0][2:0]          quad_count;
   logic [1:0][3:0]          octet_count;
-  logic [4:0]               port_count;
   logic                     length_error;
 
   // Decode descriptor
@@ -67,9 +66,6 @@ module mce_field_extractor
   end
 
   assign field_malformed = !(field_bitmap || tree) || field_ports == '0 || (tree && length_error);
-
-  // Count length bytes
-  assign child_count = port_count;
 
   // Hold two headers
   for (genvar s = 0; s < 2; s++) begin : g_slot

@@ -9,7 +9,7 @@ module mce_offset_decoder
 
   // Child lengths
   input  logic [PORTS*8-1:0]      lengths,
-  input  logic [4:0]              child_count,
+  input  logic [4:0]              port_count,
   output logic [PORTS:1]          length_over,
 
   // Slot load
@@ -25,8 +25,8 @@ module mce_offset_decoder
 
   localparam int LEVELS = 4;
 
-  // A partial sum keeps five bits and a sticky flag for 32 or more, because a
-  // well-formed tree never places a subtree beyond byte 28 of the remainder.
+  // A partial sum keeps five bits and a sticky flag for 32 or more, because the
+  // lengths of a well-formed tree add up to 28 at most.
   function automatic logic [5:0] combine(logic [5:0] upper, logic [5:0] lower);
     logic [5:0] total;
     total = {1'b0, upper[4:0]} + {1'b0, lower[4:0]};
@@ -66,21 +66,21 @@ module mce_offset_decoder
 
   for (genvar k = 0; k < PORTS; k++) begin : g_child
     if (k == 0) begin : g_first
-      assign next_start[4:0] = child_count;
+      assign next_start[4:0] = port_count;
     end else begin : g_rest
-      assign next_start[k*5 +: 5] = child_count + prefix[k-1][4:0];
+      assign next_start[k*5 +: 5] = port_count + prefix[k-1][4:0];
     end
     assign next_size[k*5 +: 5] = length_byte[k][4:0];
   end
 
   // Slot storage
   logic [1:0][PORTS*5-1:0] slot_start;
-  logic [1:0][PORTS*5-1:0]     slot_size;
+  logic [1:0][PORTS*5-1:0] slot_size;
 
   for (genvar s = 0; s < 2; s++) begin : g_slot
-    logic                   slot_clk;
-    logic [PORTS*5-1:0]     start;
-    logic [PORTS*5-1:0]     size;
+    logic               slot_clk;
+    logic [PORTS*5-1:0] start;
+    logic [PORTS*5-1:0] size;
 
     mce_clock_gate u_slot_gate (
       .clk         (clk),

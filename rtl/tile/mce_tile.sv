@@ -58,7 +58,7 @@ module mce_tile
   logic [PORTS-1:0]         field_ports;
   logic                     field_bitmap;
   logic                     field_malformed;
-  logic [4:0]               child_count;
+  logic [4:0]               port_count;
   logic                     load_slot;
   logic [1:0][ROUTE_BYTES*8-1:0] slot_route;
   logic [1:0][SIDEBAND_BITS-1:0] slot_sideband;
@@ -77,7 +77,7 @@ module mce_tile
     .field_ports     (field_ports),
     .field_bitmap    (field_bitmap),
     .field_malformed (field_malformed),
-    .child_count     (child_count),
+    .port_count      (port_count),
     .load            (header_load),
     .load_slot       (load_slot),
     .slot_route      (slot_route),
@@ -89,7 +89,7 @@ module mce_tile
     .rst_n           (rst_n),
     .scan_en         (scan_en),
     .lengths         (header[ROUTE_BYTES*8-1 -: PORTS*8]),
-    .child_count     (child_count),
+    .port_count      (port_count),
     .length_over     (length_over),
     .load            (header_load),
     .load_slot       (load_slot),
