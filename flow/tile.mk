@@ -87,3 +87,35 @@ $(TILE)/3_gpl.odb: $(TILE)/3_gpl.stamp $(TILE_SLOW_LIBS)
 	@$(call tile_run,env $(call tile_open_slow,$(TILE)/2_scan_swap.odb) $(TILE_OPENROAD) $(TILE_SCRIPTS)/gpl.tcl,3_gpl)
 	@grep -E '^gpl:|^(worst slack|tns)' $(TILE_LOGS)/3_gpl.log
 tile-gpl: $(TILE)/3_gpl.odb
+
+# 3 scan chains by placement
+$(TILE)/3_scan_stitch.stamp: $(TILE)/3_gpl.odb $(TILE_SCRIPTS)/scan_stitch.py tile-force
+	@$(STAMP) $@ $(filter-out tile-force,$^)
+$(TILE)/3_scan_stitch.odb: $(TILE)/3_scan_stitch.stamp
+	@$(call tile_run,$(TILE_PYTHON) $(TILE_SCRIPTS)/scan_stitch.py,3_scan_stitch)
+	@grep '^scan_stitch:' $(TILE_LOGS)/3_scan_stitch.log
+
+# 3 detailed placement, repair and the placed picture
+$(TILE)/3_place.stamp: $(TILE)/3_scan_stitch.odb $(TILE_SDC_FILES) $(TILE_SCRIPTS)/place.tcl $(TILE_SCRIPTS)/picture.py flow/common/open.tcl tile-force
+	@$(STAMP) $@ $(filter-out tile-force,$^)
+$(TILE)/3_place.odb: $(TILE)/3_place.stamp $(TILE_SLOW_LIBS)
+	@$(call tile_run,env $(call tile_open_slow,$(TILE)/3_scan_stitch.odb) $(TILE_OPENROAD) $(TILE_SCRIPTS)/place.tcl,3_place)
+	@$(call tile_run,$(TILE_PYTHON) $(TILE_SCRIPTS)/picture.py $(TILE)/3_place.png,3_place_picture)
+	@grep -E '^place:|^picture:|^(worst slack|tns)|Total overflow|design area' $(TILE_LOGS)/3_place.log $(TILE_LOGS)/3_place_picture.log
+tile-place: $(TILE)/3_place.odb
+
+# Abstract: LEF and one Liberty view per corner, timed from the constraints without driving cells
+TILE_ABSTRACT_SDC := $(TILE)/abstract_sdc/$(notdir $(TILE_SDC))
+$(TILE_ABSTRACT_SDC): $(TILE_SDC_FILES)
+	@mkdir -p $(@D)
+	for file in $(TILE_SDC_FILES); do sed '/set_driving_cell/d' $$file > $(@D)/$$(basename $$file); done
+
+tile_abstract = env OPEN_LIBS="$(2)" OPEN_DB=$(TILE)/3_place.odb TILE_CORNER=$(1) TILE_ABSTRACT_SDC=$(TILE_ABSTRACT_SDC) \
+  $(TILE_OPENROAD) $(TILE_SCRIPTS)/abstract.tcl
+$(TILE)/mce_tile_slow.lib $(TILE)/mce_tile.lef &: $(TILE)/3_place.odb $(TILE_ABSTRACT_SDC) $(TILE_SCRIPTS)/abstract.tcl $(TILE_SLOW_LIBS)
+	@$(call tile_run,$(call tile_abstract,slow,$(TILE_SLOW_LIBS)),abstract_slow)
+$(TILE)/mce_tile_typical.lib: $(TILE)/3_place.odb $(TILE_ABSTRACT_SDC) $(TILE_SCRIPTS)/abstract.tcl $(TILE_TYPICAL_LIBS)
+	@$(call tile_run,$(call tile_abstract,typical,$(TILE_TYPICAL_LIBS)),abstract_typical)
+$(TILE)/mce_tile_fast.lib: $(TILE)/3_place.odb $(TILE_ABSTRACT_SDC) $(TILE_SCRIPTS)/abstract.tcl $(TILE_FAST_LIBS)
+	@$(call tile_run,$(call tile_abstract,fast,$(TILE_FAST_LIBS)),abstract_fast)
+tile-abstract: $(TILE)/mce_tile.lef $(TILE)/mce_tile_slow.lib $(TILE)/mce_tile_typical.lib $(TILE)/mce_tile_fast.lib

@@ -160,9 +160,17 @@ crossbar_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight()
                     for inst in crossbar) / dbu**2
 strip_width = crossbar_area * (1 + tree_growth) / crossbar_density / (core[3] - core[1])
 strip = [core[2] - strip_width, core[1], core[2], core[3]]
-blockage = odb.dbBlockage_create(block, *[int(round(v * dbu)) for v in strip])
-blockage.setMaxDensity(crossbar_density * 100)
-print(f"floorplan: crossbar {len(crossbar)} cells, {crossbar_area:.1f} um2, strip {strip_width:.2f} um wide "
-      f"at most {crossbar_density:.0%} dense")
+strip_dbu = [int(round(value * dbu)) for value in strip]
+
+# Fence the crossbar's cells into the strip. The region is inclusive, so that repair buffers may sit beside their loads.
+region = odb.dbRegion_create(block, "crossbar")
+odb.dbBox_create(region, *strip_dbu)
+region.setRegionType("INCLUSIVE")
+group = odb.dbGroup_create(block, "crossbar")
+region.addGroup(group)
+for inst in crossbar:
+    group.addInst(inst)
+print(f"floorplan: crossbar {len(crossbar)} cells, {crossbar_area:.1f} um2, in a strip {strip_width:.2f} um wide "
+      f"for a density of {crossbar_density:.0%} after repair")
 
 odb.write_db(db, f"{build}/2_floorplan.odb")

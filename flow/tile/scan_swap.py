@@ -24,7 +24,7 @@ tie = odb.dbInst_create(block, db.findMaster("TIELOx1_ASAP7_75t_L"), "scan_tie_l
 tie_net = odb.dbNet_create(block, "scan_tie_low_net")
 tie.findITerm("L").connect(tie_net)
 
-# Swap every plain flop for the scan flop of its Vt, keeping its name and its D, CLK and QN nets
+# Swap every plain flop for the scan flop of its Vt, keeping its name, group and D, CLK and QN nets
 swapped = Counter()
 for inst in list(block.getInsts()):
     master = inst.getMaster().getName()
@@ -36,8 +36,11 @@ for inst in list(block.getInsts()):
     scan_master = db.findMaster(f"SDFHx1_ASAP7_75t_{match.group(1)}")
     nets = {pin: inst.findITerm(pin).getNet() for pin in ("D", "CLK", "QN")}
     name = inst.getName()
+    group = inst.getGroup()
     odb.dbInst_destroy(inst)
     scan = odb.dbInst_create(block, scan_master, name)
+    if group is not None:
+        group.addInst(scan)
     for pin, net in nets.items():
         if net is not None:
             scan.findITerm(pin).connect(net)
