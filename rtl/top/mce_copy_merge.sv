@@ -9,6 +9,10 @@ module mce_copy_merge
   input  logic                      reset_n,
   input  logic                      scan_en,
 
+  // Deliveries to the row's tiles
+  input  logic                      west_delivered,
+  input  logic                      east_delivered,
+
   // West tile
   input  logic                      west_valid,
   input  logic [COPY_BITS-1:0]      west_copy,
@@ -51,6 +55,7 @@ module mce_copy_merge
   logic                      east_sure;
   logic                      pick_east;
   logic                      last_east;
+  logic                      expect_east;
   logic                      merge_clk;
 
   // Take the granted tile's copy
@@ -131,21 +136,25 @@ module mce_copy_merge
 
   // Prefer a tile that will still hold its copy
   // A tile being taken now may or may not have another copy, so it goes after one that surely has.
-  // With neither tile holding a copy the west tile is granted, ready for its next copy.
+  // With neither tile holding a copy the tile that last received a header is granted, ready for its first copy.
   assign west_sure = west_valid & ~west_grant;
   assign east_sure = east_valid & ~east_grant;
-  assign pick_east = (east_sure & (~west_sure | ~last_east)) | (~west_sure & ~east_sure & east_valid & east_grant);
+  assign pick_east = (east_sure & (~west_sure | ~last_east)) | (~west_sure & ~east_sure & ((east_valid & east_grant) | (~(west_valid & west_grant) & expect_east)));
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       west_grant <= 1'b0;
       east_grant <= 1'b0;
       last_east <= 1'b0;
+      expect_east <= 1'b0;
     end else begin
       west_grant <= grant_allowed & ~pick_east;
       east_grant <= grant_allowed & pick_east;
       if (take) begin
         last_east <= east_grant;
+      end
+      if (west_delivered != east_delivered) begin
+        expect_east <= east_delivered;
       end
     end
   end

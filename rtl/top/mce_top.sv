@@ -270,6 +270,8 @@ module mce_top
       .clk              (clk_core),
       .reset_n          (core_reset_n[1 + r]),
       .scan_en          (scan_en),
+      .west_delivered   (tile_valid[r]),
+      .east_delivered   (tile_valid[ROWS + r]),
       .west_valid       (tile_out_valid[r]),
       .west_copy        (tile_out_copy[r]),
       .west_grant       (tile_out_grant[r]),
