@@ -1,4 +1,4 @@
-include = ["signoff/mce_top.limits.toml", "signoff/mce_top.$variant.toml"]
+include = ["signoff/mce_top.limits.toml", "signoff/mce_top.$variant.toml", "signoff/mce_top.bumps.toml"]
 name = "mce_top-$variant"
 design = "design.json"
 
@@ -100,6 +100,11 @@ input_ns = [0.0, 1.8]
 output_ns = [0.0, 1.8]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
+
+# Bump feed points: the committed copy must equal the one made from the current grid
+[[rebuilt]]
+committed = "signoff/mce_top.bumps.toml"
+built = "build/mce_top/bumps.toml"
 
 # Scan
 [[inserted]]
