@@ -116,8 +116,10 @@ def cell_models(check):
     out = []
     for vt in ("R", "L", "SL"):
         path = target / f"asap7_cells_{vt}.v"
-        if not path.exists() or path.stat().st_mtime < max(file.stat().st_mtime for file in files):
+        if not path.exists() or path.stat().st_mtime < Path(__file__).stat().st_mtime:
             text = "\n".join(file.read_text() for file in files)
+            # Give register outputs 10 ps, so that a zero-delay clock tree cannot race the data
+            text = re.sub(r"\bbuf \((QN?),", r"buf #(0.01) (\1,", text)
             path.write_text(re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{vt}", text))
         out.append(path)
     physical = target / "asap7_physical.v"

@@ -6,6 +6,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from chains import crossings, is_latch, is_scan_flop, trace
 from common import ROOT, Check, make_variable, phase_groups
 
 import odb
@@ -255,95 +256,14 @@ if args.stage == "routed":
 
 
 # Scan chains
-def is_scan_flop(master):
-    return master.getName().startswith("SDF")
-
-
-def is_latch(master):
-    return re.match(r"D[HL]Lx", master.getName()) is not None
-
-
-def follow(net, inverted, seen):
-    """The scan elements that a net reaches through buffers and inverters."""
-    found = []
-    if net is None or net.getId() in seen:
-        return found
-    seen.add(net.getId())
-    for iterm in net.getITerms():
-        if not iterm.isInputSignal():
-            continue
-        inst = iterm.getInst()
-        master = inst.getMaster()
-        pin = iterm.getMTerm().getName()
-        if is_scan_flop(master) and pin == "SI":
-            found.append(("flop", inst, inverted))
-        elif is_latch(master) and pin == "D":
-            found.append(("latch", inst, inverted))
-        elif master.isBlock() and pin.startswith("scan_in"):
-            found.append(("tile", iterm, inverted))
-        elif re.match(r"(BUF|HB)", master.getName()):
-            found += follow(output_net(inst), inverted, seen)
-        elif master.getName().startswith("INV"):
-            found += follow(output_net(inst), not inverted, seen)
-    for bterm in net.getBTerms():
-        if bterm.getIoType() == "OUTPUT" and bterm.getName().startswith("scan_out"):
-            found.append(("out", bterm, inverted))
-    return found
-
-
-def output_net(inst):
-    for iterm in inst.getITerms():
-        if iterm.isOutputSignal():
-            return iterm.getNet()
-    return None
-
-
-def trace(block, index, tile_lengths):
-    """Walk chain index from scan_in to scan_out; returns its elements, flops and error."""
-    start = block.findBTerm(f"scan_in[{index}]")
-    if start is None:
-        return [], 0, f"no port scan_in[{index}]"
-    net = start.getNet()
-    elements = []
-    flops = 0
-    limit = len(block.getInsts()) + 10
-    while len(elements) < limit:
-        found = follow(net, False, set())
-        if len(found) != 1:
-            kinds = [kind for kind, _, _ in found]
-            return elements, flops, f"after {len(elements)} elements the chain reaches {kinds or 'nothing'}"
-        kind, item, _ = found[0]
-        if kind == "out":
-            if item.getName() != f"scan_out[{index}]":
-                return elements, flops, f"ends on {item.getName()}"
-            return elements, flops, None
-        if kind == "tile":
-            tile = item.getInst().getName()
-            pin = item.getMTerm().getName()
-            position = int(re.search(r"\[(\d+)\]", pin).group(1)) if "[" in pin else 0
-            if tile_lengths is None:
-                return elements, flops, f"enters {tile}/{pin}, and no tile database gives its length"
-            elements.append(("tile", tile))
-            flops += tile_lengths[position]
-            net = item.getInst().findITerm(pin.replace("scan_in", "scan_out")).getNet()
-            continue
-        elements.append((kind, item.getName()))
-        if kind == "flop":
-            flops += 1
-            net = item.findITerm("QN").getNet()
-        else:
-            net = item.findITerm("Q").getNet()
-    return elements, flops, "the chain loops"
-
-
 def tile_chain_lengths(path):
     _, tile_block = load(path)
     lengths = []
     for index in range(CHAINS["tile"]):
-        _, flops, error = trace(tile_block, index, None)
-        if error:
-            check.cannot_run(f"tile chain {index} in {path}: {error}")
-        lengths.append(flops)
+        chain = trace(tile_block, index)
+        if chain.error:
+            check.cannot_run(f"tile chain {index} in {path}: {chain.error}")
+        lengths.append(chain.flops)
     return lengths
 
 
@@ -394,33 +314,20 @@ else:
     groups = phase_groups()
     lengths = []
     on_chain = {}
-    crossings = 0
+    crossing_count = 0
     bare_crossings = []
     for index in range(CHAINS[args.level]):
-        elements, flops, error = trace(block, index, tile_lengths)
-        if error:
-            check.row(f"chain {index}", error, f"scan_in[{index}] to scan_out[{index}]", False)
+        chain = trace(block, index, tile_lengths)
+        if chain.error:
+            check.row(f"chain {index}", chain.error, f"scan_in[{index}] to scan_out[{index}]", False)
             continue
-        lengths.append(flops)
-        for kind, name in elements:
+        lengths.append(chain.flops)
+        for kind, name in chain.elements:
             if kind == "flop":
                 on_chain[name] = on_chain.get(name, 0) + 1
-        # Find each crossing between phase groups, and the latch that must stand in it
-        group = 0
-        latch = False
-        for kind, name in elements:
-            if kind == "latch":
-                latch = True
-                continue
-            here = groups[int(name[len("u_tile_"):])] if kind == "tile" else 0
-            if here != group:
-                crossings += 1
-                if not latch:
-                    bare_crossings.append(f"chain {index} at {name}")
-            group = here
-            latch = False
-        if group != 0 and not latch:
-            bare_crossings.append(f"chain {index} at scan_out[{index}]")
+        count, bare = crossings(chain, groups)
+        crossing_count += count
+        bare_crossings += bare
     check.row("chains traced from scan_in to scan_out", len(lengths), CHAINS[args.level],
               len(lengths) == CHAINS[args.level])
     if lengths:
@@ -432,7 +339,7 @@ else:
     check.row("scan flops on no chain", f"{len(missing)} {missing[:2]}", 0, not missing)
     check.row("scan flops on two chains", f"{len(twice)} {twice[:2]}", 0, not twice)
     if args.level == "top":
-        check.row("phase-group crossings without a lockup latch", f"{len(bare_crossings)} of {crossings} "
+        check.row("phase-group crossings without a lockup latch", f"{len(bare_crossings)} of {crossing_count} "
                   f"{bare_crossings[:2]}", 0, not bare_crossings)
 
 check.finish()
