@@ -1263,15 +1263,17 @@ module mce_tb;
       fail($sformatf("fairness: %0d headers taken with every link held, expected %0d", capacity, TILES * TILE_CREDITS + 4));
     stop_sources();
 
-    // Both tiles of every row now hold copies, so the merge must alternate
+    // Both tiles of every row now hold copies, so the merge must alternate,
+    // also after a stall in which it granted neither
     run_tracking = 1;
     tracked_copies = '{0, 0, 0, 0};
     same_tile_run_maximum = 0;
-    ready_mode = READY_HIGH;
+    ready_mode = READY_RANDOM;
+    ready_percent = 60;
     wait_drained(4000, "fairness, capacity");
     run_tracking = 0;
     if (!failed) $display("fairness: longest run of copies from one tile of a row %0d", same_tile_run_maximum);
-    if (same_tile_run_maximum > 2)
+    if (same_tile_run_maximum > 1)
       fail($sformatf("fairness: %0d copies in a row from one tile while both tiles of its row held copies", same_tile_run_maximum));
 
     if (!failed) $display("fairness: one queue-manager link ready at a time, both parser links valid");
@@ -1305,10 +1307,26 @@ module mce_tb;
     int toggles [TOP_SCAN_CHAINS];
     int changes [TOP_SCAN_CHAINS];
     bit pattern;
+
+    // Register port with the capture settings, resets through the test-mode bypass
+    if (!failed) $display("shift: register port in test mode before shifting");
     test_mode = 1;
-    scan_en = 1;
+    scan_en = 0;
+    rst_core_n = 0;
+    rst_reg_n = 0;
+    repeat (REG_RESET_CYCLES) @(negedge clk_reg);
     rst_core_n = 1;
     rst_reg_n = 1;
+    repeat (2) @(negedge clk_reg);
+    register_write(8'h01, 32'h1A5);
+    expect_read(8'h01, 32'h1A5, "test mode");
+    rst_reg_n = 0;
+    repeat (2) @(negedge clk_reg);
+    if (reg_rdata !== 32'b0 || reg_ack !== 1'b0)
+      fail($sformatf("register reset in test mode left reg_rdata %h, reg_ack %b", reg_rdata, reg_ack));
+    rst_reg_n = 1;
+
+    scan_en = 1;
     pattern = 0;
     for (int c = 0; c < TOP_SCAN_CHAINS; c++) begin
       toggles[c] = 0;
