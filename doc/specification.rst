@@ -176,16 +176,18 @@ The assignment is ``TILE_PHASE_GROUP`` in ``mce_pkg``.
 ===== =============== ==================== ================== ================
 Group Shift clock     Tiles (instance)     Flops, planned     Flops, synthesis
 ===== =============== ==================== ================== ================
-0     ``clk_core``    top, W3 (3)          9,500 (estimate)   not yet run
-1     ``clk_shift_1`` W0, E2 (0, 6)        7,000 (estimate)   not yet run
-2     ``clk_shift_2`` E0, W2 (4, 2)        7,000 (estimate)   not yet run
-3     ``clk_shift_3`` W1, E1, E3 (1, 5, 7) 10,500 (estimate)  not yet run
+0     ``clk_core``    top, W3 (3)          9,500 (estimate)   9,952
+1     ``clk_shift_1`` W0, E2 (0, 6)        7,000 (estimate)   7,768
+2     ``clk_shift_2`` E0, W2 (4, 2)        7,000 (estimate)   7,768
+3     ``clk_shift_3`` W1, E1, E3 (1, 5, 7) 10,500 (estimate)  11,652
 ===== =============== ==================== ================== ================
 
-The planned counts take about 6,000 top flops and 3,500 flops per tile, 34,000 in all. Tiles come in whole
-units, so with the top in group 0 no assignment does better than 10,500 in the largest group, 31% of all flops
-(estimate). No two tiles of one group are neighbours in a column. The table is filled from the first synthesis of both
-levels, and the assignment is recomputed then if another split gives a smaller largest group.
+The synthesis column takes 6,068 top flops and 3,884 flops per tile, 37,140 in all, from the first synthesis of
+each level (``make top-synth`` and ``make tile-synth``). It leaves out the 20 scan-only flops of the top (see
+Scan), which belong to group 0. Tiles come in whole units, so with the top in group 0 no assignment does better
+than three tiles in the largest group, 11,652 flops or 31% of all flops. Putting the top alone in group 0 gives
+the same largest group, so the assignment of the plan stands. No two tiles of one group are neighbours in a
+column. The counts are checked again on the final netlists.
 
 Scan
 ----
@@ -206,8 +208,9 @@ Each tile has 4 chains, equal within 5% of their flop count. The top has 32 chai
 5. a tail segment of top flops to ``scan_out[i]``.
 
 Every top scan port is therefore timed against ``clk_core`` in shift mode. The head and tail segments are sized
-so that the 32 chains are equal within 5%. With the planned counts a chain holds about 875 tile flops and 190
-top flops, about 1,065 in all (estimate), so one load takes about 5.3 us at 200 MHz.
+so that the 32 chains are equal within 5%. With the counts of the first synthesis a chain holds 971 tile flops
+(the tile's stitch after global placement gives four chains of exactly 971) and about 190 top flops, about 1,160
+in all (estimate), so one load takes about 5.8 us at 200 MHz.
 
 Lockup latches
 ~~~~~~~~~~~~~~
@@ -335,24 +338,29 @@ Tile
 The tile outline has a width to height ratio of 1 to 1.1, with the longer edge facing the spine. Its utilization
 is the share of the core that the routed tile's cells take (cells, taps, clock tree and repair buffers, without
 fill), and it must read 54% within one point. The outline is fixed at RTL freeze from the routed cell area of
-the first full pass. Until then it is planned as follows.
+the first full pass. Until then it is sized as follows. The plan column rests on the planned cell count, and
+the synthesis column on the first synthesis of the tile (``make tile-synth``, 15,296 cells, 2,150 um2 of
+``DFFHQNx1``-based cells).
 
-===================================== ============================================ =================
-Quantity                              Derivation                                   Value
-===================================== ============================================ =================
-placed cell area                      about 25,000 cells                           3,400 um2 (estimate)
-routed cell area                      placed area plus tree, repair and hold       3,800 um2 (estimate)
-                                      buffers
-core area                             3,800 / 0.54                                 7,000 um2
-outline                               w x 1.1 w = 7,000                            about 80 x 88 um
-tile pins                             549 data and status, 3 control, 8 scan       560
-pin density on the 88 um edge         560 / 88                                     6.4 per um
-pin tracks on the edge                every other M4 (48 nm) and M6 (64 nm) track  18.2 per um
-===================================== ============================================ =================
+====================== ============================================ ==================== ====================
+Quantity               Derivation                                   Plan                 First synthesis
+====================== ============================================ ==================== ====================
+placed cell area       cells, with every flop swapped to ``SDFHx1`` 3,400 um2            2,430 um2
+routed cell area       placed area plus about 12% for tree, repair  3,800 um2            2,720 um2
+                       and hold buffers
+core area              routed area / 0.54                           7,000 um2            5,040 um2
+outline                w x 1.1 w = core area                        80 x 88 um           68 x 75 um
+pin density            560 pins on the long edge                    6.4 per um           7.5 per um
+====================== ============================================ ==================== ====================
+
+All figures in the table are estimates until the first full pass. The tile flow's floorplan already uses a core
+of 68.3 x 75.1 um. The 560 pins are the 549 data and status ports, ``clk``, ``rst_n``, ``scan_en`` and the
+eight scan ports. Every other M4 track (48 nm pitch) and every other M6 track (64 nm) gives 18.2 pin tracks per
+um along the edge.
 
 All 560 pins sit on the spine edge on M4 and M6, ingress in the half nearer the south and egress in the half
-nearer the north, in bit order, so that the top's link selects and merge registers line up with them. The pins
-use about a third of the available pin tracks.
+nearer the north, in bit order, so that the top's link selects and merge registers line up with them. At 7.5
+pins per um they use about 41% of the pin tracks.
 
 Data enters at the spine edge and flows away from it through the extractor and the decoder. It turns in the
 rewrite crossbar at the far side and returns through the copy buffer to the output registers at the spine edge.
@@ -368,25 +376,28 @@ allocator, the register block, the clock and reset unit and the parser pins. A n
 registers and the queue-manager pins. The register port, clocks, resets and test ports are also on the south
 edge. Top signals may run on M7 over the tiles, whose routing ends at M6.
 
-===================================== ============================================ =================
-Quantity                              Derivation                                   Value
-===================================== ============================================ =================
-spine cut between rows 2 and 3        2 x 273 ingress and 3 x 273 egress bits,     about 1,500 tracks
-                                      plus configuration bus, scan, clock, credit
-                                      and grant wires
-usable vertical tracks                M3, M5 and M7                                about 29 per um
-spine width                           1,500 / 29, rounded up for straps            about 55 um
-top width                             2 x 80 + 55, plus edge margins               about 220 um
-top height                            4 x 88 + 3 x 12, plus south and north bands  about 404 um
-===================================== ============================================ =================
+============================ =========================================== ================= =================
+Quantity                     Derivation                                  Plan              First floorplan
+============================ =========================================== ================= =================
+densest spine cut            2 x 273 ingress and 3 x 273 egress bits,    about 1,500       1,465 tracks
+                             plus configuration bus, scan, clock,
+                             credit and grant wires
+usable vertical tracks       M3, M5 and M7                               about 29 per um   29.3 per um
+spine width                  cut / usable tracks, plus straps            about 55 um       50.4 um
+outline                      two tile columns, the spine, channels and   220 x 404 um      219.0 x 393.7 um
+                             the south and north bands
+============================ =========================================== ================= =================
 
-These are estimates for the first outline. The ingress bits pass every cut, and the egress links of rows 0 to 2
-pass the cut below row 3, which makes it the densest. The port maps sit beside each merge, so the 1,024 map bits
-never run up the spine.
+The ingress bits pass every cut, and the egress links of rows 0 to 2 pass the cut below row 3, which makes it the
+densest. The port maps sit beside each merge, so the 1,024 map bits never run up the spine. The first floorplan
+column comes from the first run of the top floorplan (``make top-floorplan``), which placed a provisional tile of
+82.2 x 90.2 um and gave bands of 9.2 um (south) and 13.0 um (north) and channels of 2.2 um. The outline shrinks
+once the tile outline of the first full pass replaces the provisional one.
 
-The top holds about 6,000 flops (skid buffers, merge and link registers, port maps, counters and the register
-block), 8 x 273 link selects, the merges and the allocator, near the planned 14,000 cells. Repeaters on the
-spine come on top of that at placement.
+The first synthesis of the top (``make top-synth``) gives 24,257 cells and 6,068 flops, 3,421 um2, against the
+planned 14,000 cells and about 6,000 flops. The specification's ceiling for the top is 28,000 cells, so only
+about 3,700 cells are left for the spine repeaters and the hold buffers that placement and repair add. Of the
+flops, 1,521 sit in the south band, 2,180 in the north band and about 630 beside each merge.
 
 Power grid and IR drop
 ----------------------
@@ -448,20 +459,26 @@ with OCV, and hold at the fast corner as well. Flat timing across both levels is
 
 In shift mode the hold risk is at the fast corner on the Q to SI paths inside each group, a few picoseconds of
 data delay against the skew of the tree. Each level keeps its hold buffers under 8% of its cell area in each
-mode, so the tree is balanced first and hold is repaired second. For the tile that allows about 300 um2, about
-5,200 ``HB1xp67`` cells or 1.5 for each flop (estimate from the planned routed area). The top's own cells give it
-about 150 um2 (estimate), fewer than one ``HB1xp67`` for every two of its flops, so the top's tree must be
-balanced more tightly than the tile's.
+mode, so the tree is balanced first and hold is repaired second. For the tile that allows about 220 um2 of the
+2,720 um2 routed area estimated above, about 3,700 ``HB1xp67`` cells or one for each flop (estimate). For the top,
+8% of about 3,860 um2 (its synthesized area with ``SDFHx1`` flops) allows about 5,300 ``HB1xp67`` cells, but the
+cell ceiling leaves room for only about 3,700 added cells of any kind, repeaters included (estimate). At the top
+the cell count, not the area, limits hold repair, so its tree must be balanced closely.
 
 Sizes at first synthesis
 ------------------------
 
-========= ================= ================= ================= ================
-Level     Cells, planned    Cells, synthesis  Flops, planned    Flops, synthesis
-========= ================= ================= ================= ================
-mce_tile  25,000            not yet run       3,500             not yet run
-mce_top   14,000            not yet run       6,000             not yet run
-========= ================= ================= ================= ================
+========= ========= ========= ========= ========= =========== ======== ============
+Level     Cells,    Cells,    Flops,    Flops,    Cell area   Clock    SLVT share
+          planned   synthesis planned   synthesis (um2)       gates    of cells
+========= ========= ========= ========= ========= =========== ======== ============
+mce_tile  25,000    15,296    3,500     3,884     2,150       15       21.8%
+mce_top   14,000    24,257    6,000     6,068     3,421       146      19.7%
+========= ========= ========= ========= ========= =========== ======== ============
 
-The planned counts are estimates. The cell counts of both levels stay within the specification's ceilings,
-which are twice the planned counts.
+The synthesis figures come from the first synthesis of each level in the flow (``make tile-synth`` and
+``make top-synth``), before the swap to scan flops. The top's figures leave out the eight tiles. The tile is
+smaller than planned because nothing was added to reach a size. Its copy buffer was set to 8 entries, the
+largest depth allowed, and each entry costs about 260 flops and 300 cells. The top is 73% above its planned cell
+count and within the specification's ceiling of 28,000. The SLVT share of both levels is within the
+specification's 32%.
