@@ -23,12 +23,14 @@ module mce_port_map
 );
 
   logic                      bus_write;
-  logic [7:0]                bus_address;
+  logic [7:4]                bus_address;
   logic [MAP_ENTRY_BITS-1:0] bus_data;
+  logic [PORTS-1:0]          bus_port;
   logic                      row_hit;
   logic                      broadcast;
   logic                      read_hit;
   logic                      read_east;
+  logic [MAP_ENTRY_BITS-1:0] column_select [2];
   logic [MAP_ENTRY_BITS-1:0] column_read [2];
   logic [MAP_ENTRY_BITS-1:0] entries [2][PORTS];
 
@@ -41,9 +43,14 @@ module mce_port_map
     end
   end
 
+  // Decode the port as the bus is registered
+  // The one-hot port keeps the 32-entry read and write selects to one gate level each.
   always_ff @(posedge clk) begin
-    bus_address <= config_address;
+    bus_address <= config_address[7:4];
     bus_data <= config_data;
+    for (int p = 0; p < PORTS; p++) begin
+      bus_port[p] <= config_address[3:0] == 4'(p);
+    end
   end
 
   // Decode the address
@@ -57,7 +64,7 @@ module mce_port_map
       logic                      entry_clk;
       logic [MAP_ENTRY_BITS-1:0] entry;
 
-      assign write_entry = bus_write & (bus_address[3:0] == 4'(p)) & (broadcast | (row_hit & (bus_address[6] == 1'(c))));
+      assign write_entry = bus_write & bus_port[p] & (broadcast | (row_hit & (bus_address[6] == 1'(c))));
 
       mce_clock_gate u_gate (
         .clk         (clk),
@@ -80,9 +87,17 @@ module mce_port_map
 
   // Return the addressed entry in two steps
   // The access sequencer waits for both steps, so the wide read select gets a cycle of its own.
+  always_comb begin
+    column_select = '{default: '0};
+    for (int p = 0; p < PORTS; p++) begin
+      column_select[0] = column_select[0] | ({MAP_ENTRY_BITS{bus_port[p]}} & entries[0][p]);
+      column_select[1] = column_select[1] | ({MAP_ENTRY_BITS{bus_port[p]}} & entries[1][p]);
+    end
+  end
+
   always_ff @(posedge clk) begin
-    column_read[0] <= entries[0][bus_address[3:0]];
-    column_read[1] <= entries[1][bus_address[3:0]];
+    column_read[0] <= column_select[0];
+    column_read[1] <= column_select[1];
   end
 
   // A broadcast address reads tile 0, which is the west tile of row 0.
