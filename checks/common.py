@@ -129,3 +129,18 @@ def cell_models(check):
                                 for name in names for vt in ("R", "L", "SL")))
     out.append(physical)
     return out
+
+
+def module_ports(check, path, module):
+    """Ports of a module in a plain Verilog file, name to (direction, width), in order."""
+    text = Path(path).read_text()
+    match = re.search(rf"^\s*module\s+\\?{module}\s*\(.*?^\s*endmodule", text, re.S | re.M)
+    if match is None:
+        check.cannot_run(f"no module {module} in {path}")
+    ports = {}
+    for direction, msb, lsb, name in re.findall(r"^\s*(input|output)\s*(?:\[(\d+):(\d+)\])?\s*(\w+)\s*;",
+                                                match.group(0), re.M):
+        ports[name] = (direction, abs(int(msb) - int(lsb)) + 1 if msb else 1)
+    if not ports:
+        check.cannot_run(f"no ports found on {module} in {path}")
+    return ports

@@ -4,12 +4,11 @@ import argparse
 import json
 import os
 import random
-import re
 import sys
 from pathlib import Path
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from common import BUILD, Check, cell_models, run
+from common import BUILD, Check, cell_models, module_ports, run
 
 CHAINS = {"tile": 4, "top": 32}
 PERIOD_NS = 5.0
@@ -70,13 +69,7 @@ lengths = [chain["flops"] for chain in chains]
 check.row("scan flops on the chains", f"{sum(lengths)} of {traced['scan_flops']}", "all", sum(lengths) == traced["scan_flops"])
 
 # Find the level's ports
-text = Path(netlists[0]).read_text()
-module = re.search(rf"^module\s+{traced['top']}\s*\(.*?^endmodule", text, re.S | re.M)
-if module is None:
-    check.cannot_run(f"no module {traced['top']} in {netlists[0]}")
-ports = {}
-for direction, msb, lsb, name in re.findall(r"^\s*(input|output)\s*(?:\[(\d+):(\d+)\])?\s*(\w+)\s*;", module.group(0), re.M):
-    ports[name] = (direction, int(msb) - int(lsb) + 1 if msb else 1)
+ports = module_ports(check, netlists[0], traced["top"])
 for needed in ("scan_en", "scan_in", "scan_out"):
     if needed not in ports:
         check.cannot_run(f"{traced['top']} has no port {needed}")
