@@ -92,11 +92,21 @@ disabled entry sets the discard flag, and every copy carries the number of the t
 Register block
 ~~~~~~~~~~~~~~
 
-The register port is a four-phase handshake on ``clk_reg`` (Interface, Register port). The request is carried
-into ``clk_core`` through a synchronizer, the access is made there, and the acknowledge returns through a
-second synchronizer. Read data is held in a ``clk_reg`` register that changes only when a read completes.
-Port-map writes travel up the spine on a narrow ``clk_core`` configuration bus, and one broadcast address writes
-the same entry in all eight maps.
+The register port is a four-phase handshake on ``clk_reg`` (Interface, Register port). When a request starts,
+the ``clk_reg`` side holds the command (write, address and the 9 data bits that a map entry uses) in registers
+without reset and raises a request level. The level crosses into ``clk_core`` through a two-flop synchronizer.
+The core side samples the held command once, performs the access in four steps and raises an acknowledge level,
+which crosses back through a second two-flop synchronizer. The ``clk_reg`` side then raises ``reg_ack`` and, for
+a read, loads ``reg_rdata``. Each level falls the same way once ``reg_req`` is low. A full access takes about 9
+``clk_reg`` cycles (36 ns, estimate from the register count of the two sides).
+
+The command registers are loaded only when a request starts, and never during a reset, so the core never samples
+a command that is changing. A map write reaches its entry one cycle before the core raises its acknowledge level.
+
+Port-map writes travel on an 18-wire ``clk_core`` configuration bus (write strobe, address and data), registered
+in the south band and again beside each row. Reads return a 9-bit registered value from each row, zero from the
+rows that are not addressed, and the register block ORs them. A broadcast write loads the entry in both maps of
+every row.
 
 Clock and reset
 ~~~~~~~~~~~~~~~
@@ -115,38 +125,49 @@ the other, with at most the link select between them. Ingress uses credits and e
 combinational handshake crosses a partition edge. Clocks, ``scan_en`` and the scan ports are the only
 exceptions.
 
-==== ============================================================= ====== ======================= ========
-Edge Register                                                      Level  Place                   Depth
-==== ============================================================= ====== ======================= ========
-E0   parser-link skid buffer captures the header, allocator select top    south band              planned
-E1   tile input register                                           tile   spine edge              planned
-E2   header slot: extractor and decoder results                    tile                           planned
-E3   pick register: port, start, size, flags                       tile                           planned
-E4   rewritten copy                                                tile   far side                planned
-E5   tile output register, copy buffer bypassed when empty         tile   spine edge              planned
-E6   merge register, port map applied                              top    spine beside the row    planned
-E7   link output register (two-entry skid), copy on ``qm*_copy``   top    north band              planned
-==== ============================================================= ====== ======================= ========
+==== ============================================================== ===== ==================== =====
+Edge Register                                                       Level Place                Cycle
+==== ============================================================== ===== ==================== =====
+E0   parser-link skid buffer takes the header, allocator select     top   south band           0
+E1   tile input register, fed through the link select               tile  spine edge           1
+E2   header slot: extractor and decoder results                     tile                       2
+E3   pick register: port, start, size, flags                        tile                       3
+E4   rewritten copy                                                 tile  far side             4
+E5   tile output register, copy buffer bypassed when empty          tile  spine edge           5
+E6   merge register: queue, tile number and discard written         top   spine beside the row 6
+E7   link output register and skid entry, copy on ``qm*_copy``      top   north band           7
+==== ============================================================== ===== ==================== =====
 
-On an idle engine the first copy of a header stands on its queue-manager link after E7, 7 ``clk_core`` cycles
-after the edge that accepted the header. The bound is 12 cycles (Interface, Queue-manager links), so 5 cycles
-are spare. A spare cycle can become a repeater stage on the spine if placed timing needs one.
+The allocator grants a header on the edge that accepts it, when a tile has credit. A merge with no copy waiting
+points its grant at the tile of its row that last received a header, so on an idle engine the copy moves into
+E6 on the edge after E5 whichever tile made it. The first copy of a header therefore stands on its queue-manager
+link after E7, 7 ``clk_core`` cycles after the edge that accepted the header. The bound is 12 cycles (Interface,
+Queue-manager links), so 5 cycles are spare. A spare cycle can become a repeater stage on the spine if placed
+timing needs one. The testbench run ``+test=latency`` measures it on tile 0 and gives 7 in the bench check of
+``signoff run signoff/mce_top.toml --only design,bench``.
 
 Throughput
 ----------
 
 Link k carries the copies of tile k and tile 4+k only. At two copies per header, two headers per cycle give four
-copies per cycle, exactly one on each link. Spread evenly, each tile then produces 0.5 copies per cycle and
-accepts one header every 4 cycles, against its capacity of one copy per cycle, so every tile has twice the rate
-that it needs. The allocator does not spread headers by rule. A tile whose link is busy fills its copy buffer,
-stops picking and returns no credit, so headers go to tiles with credit on other rows. Once the copy buffers fill,
-every link is busy in every cycle with every link ready, and the engine carries 4 copies and 2 headers per cycle.
-The workload run of the testbench measures both figures.
+copies per cycle, exactly one on each link, so the links set the throughput. A tile can make one copy per cycle,
+so one tile of a row can fill its link, and spread evenly each tile would make 0.5 copies per cycle and take one
+header every 4 cycles. With every link ready, the engine carries 4 copies and 2 headers per cycle. The workload
+run of the testbench (``+test=workload``) measures both figures and gives 4,000 copies and 2,000 headers per
+1,000 cycles in the same bench check.
+
+The allocator gives a header to the lowest-numbered tile with credit, so the spread is not even. In sustained
+traffic at two copies per header the four west tiles take one header every 2 cycles each and run at their full
+rate, and an east tile takes a header only when the west tile of its row has no credit. Throughput does not
+depend on the spread. Note that the functional power workload then loads the west column at one copy per cycle
+and leaves the east column nearly idle, so the tile's power and IR drop are those of a tile at its full rate.
 
 A tile holds ``TILE_CREDITS`` (3) headers from its input register on: the input register and the two slots. A
 credit returns on the edge of a header's last pick, and the next header on that credit reaches the input register
-4 + c cycles after the first one did, for a header of c copies. The top's share of that loop is one register for
-``in_credit``, the allocator's grant into E0 and the step from E0 to E1.
+4 + c cycles after the first one did, for a header of c copies. The top's share of that loop is the credit
+counter's register, the grant at E0 and the step from E0 to E1. The allocator holds back the credit of a grant
+made on the previous edge until the counter has charged it, so a tile never receives more headers than it has
+places.
 
 ================================= ===================================================================
 Case                              Result
@@ -300,34 +321,51 @@ register loads only under its functional enable, and the gate enables are timed 
 Resets
 ------
 
-Each reset is synchronized in the top by two flops and then distributed through one more register stage. The
-top's own ``clk_core`` logic takes ``rst_core_n`` from that stage, and each tile takes its ``rst_n`` from a
-boundary register fed from the same synchronizer, so the top and the tiles enter and leave reset on the same
-edge. What each reset clears is listed in Interface, Resets.
+Each reset is synchronized in the top by two flops without reset, and ``test_mode`` selects the raw reset
+instead. The ``clk_core`` synchronizer feeds 14 reset registers, one for each of the six top units (ingress, the
+four rows and the register block) and one boundary register for each tile, all loaded on the same edge. The top
+and the tiles therefore enter and leave reset on the same edge. The ``clk_reg`` logic takes its synchronizer
+output directly. What each reset clears is listed in Interface, Resets.
 
 A reset of the ``clk_core`` domain alone clears the skid buffers, the credit counters, all eight tiles, the
 merges, the port maps, the link output registers, the counters and the core side of the register handshake.
-``pl*_ready`` and ``qm*_valid`` go low on the edge on which their logic enters reset, and not earlier from the
-raw reset, because that would change them in mid-cycle at a neighbour's synchronous input. The credit counters
-restart only after the top and the tiles have both left reset. A register request that meets the reset waits in
-the ``clk_reg`` domain and completes afterwards.
+``pl*_ready``, ``qm*_valid`` and the core's acknowledge level go low on the edge on which their logic enters
+reset, and not earlier from the raw reset, because that would change them in mid-cycle at a neighbour's
+synchronous input. The credit counters return to ``TILE_CREDITS`` on the same edge on which the tiles reset, and
+``in_credit`` is a tile register cleared on that edge, so no credit is returned during or just after a reset. A
+register request that meets the reset is held in the ``clk_reg`` domain and performed after the core leaves
+reset.
 
-A reset of the ``clk_reg`` domain alone clears the ``clk_reg`` side of the handshake and ``reg_rdata``. It does
-not touch the parser or queue-manager links.
+A reset of the ``clk_reg`` domain alone clears the request and acknowledge registers of the ``clk_reg`` side and
+``reg_rdata``. It does not touch the parser or queue-manager links.
 
-The minimum lengths (16 ``clk_core`` cycles and 4 ``clk_reg`` cycles, Interface, Resets) must cover the
-synchronizer, the distribution register, the pipeline and the register handshake. The derivation is given below
-from the register depths of the RTL.
+Each minimum length covers the time to enter reset everywhere and the handshake that the reset must let finish.
 
-============== ==================== =======
-Reset          Term                 Cycles
-============== ==================== =======
-``rst_core_n`` synchronizer         2
-``rst_core_n`` distribution         1
-``rst_core_n`` pipeline, handshake  planned
-``rst_reg_n``  synchronizer         2
-``rst_reg_n``  handshake            planned
-============== ==================== =======
+============== ============================================================== ==========================
+Reset          Term                                                           Length
+============== ============================================================== ==========================
+``rst_core_n`` synchronizer, one more edge if the first sample is metastable  3 ``clk_core`` edges
+``rst_core_n`` reset register of each unit and tile boundary register         1 edge
+``rst_core_n`` every register clears (synchronous reset, gates enabled)       1 edge
+``rst_core_n`` held in reset, of the 16-cycle minimum                         at least 11 edges
+``rst_reg_n``  synchronizer, one more edge if the first sample is metastable  3 ``clk_reg`` edges
+``rst_reg_n``  core side finishes an access in progress and drops its         about 11.6 ns, against
+               acknowledge level                                              24 ns before a new request
+============== ============================================================== ==========================
+
+Two hazards set the rest. If the core acknowledged a read just before its reset, the ``clk_reg`` side can still
+sample the read data up to 2 ``clk_reg`` cycles (8 ns) later. The read data register has no reset and is written
+again only after the core leaves reset and repeats the access, which comes at least 18 ``clk_core`` edges (16 ns)
+after the reset was asserted, so the sample is stable. If ``rst_reg_n`` falls during an access, the request
+level has already been high for at least one ``clk_reg`` cycle, more than 4 ``clk_core`` cycles, so the core
+sees it and completes it. The ``clk_reg`` side cannot start a new request until 4 cycles of reset and the release
+through its synchronizer have passed (24 ns), and a new start also waits for the synchronized acknowledge to be
+low.
+
+When both resets are asserted together, the core ignores the request while it is in reset and performs the
+request that is held when it leaves reset, if any. The testbench runs ``+test=core_resets`` and
+``+test=register_resets`` apply each reset at its minimum length, alone and together, in mid-traffic and over
+every cycle of a register access.
 
 Floorplan
 ---------
