@@ -112,8 +112,15 @@ module mce_port_map
     end
   end
 
-  // Look up each tile's entry
-  assign west_entry = entries[0][west_port];
-  assign east_entry = entries[1][east_port];
+  // Look up each tile's entry through a one-hot port
+  // The decode spreads the load of each port bit, which comes straight from a tile output register.
+  always_comb begin
+    west_entry = '0;
+    east_entry = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      west_entry = west_entry | ({MAP_ENTRY_BITS{west_port == 4'(p)}} & entries[0][p]);
+      east_entry = east_entry | ({MAP_ENTRY_BITS{east_port == 4'(p)}} & entries[1][p]);
+    end
+  end
 
 endmodule
