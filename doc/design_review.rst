@@ -4,8 +4,9 @@ Design review
 The plan of the engine was checked by working concrete cases through it: area and pin counts against the
 floorplan, timing budgets across the tile edge and the corners, the clock, scan and power plans, and the
 design's own hazards. Each row below is a fault that such a case showed, with the change that the specification
-or the Interface document now carries. A run marked "not yet run" or "not yet built" is the intended cover and
-has not been made. Testbench runs are named by their plusargs.
+or the Interface document now carries. Testbench runs are named by their plusargs. Every testbench run named
+below passed in the bench check of ``signoff run signoff/mce_top.toml --only design,bench``. A run marked "not yet
+run" or "not yet built" is the intended cover and has not been made.
 
 .. list-table::
    :header-rows: 1
@@ -101,7 +102,7 @@ has not been made. Testbench runs are named by their plusargs.
      - serious
      - A malformed header gives exactly one copy with the last, first, malformed and discard flags and an empty
        route.
-     - ``+test=directed``, ``+test=random``
+     - ``+test=directed``, ``+test=random +seed=2``, ``+test=random +seed=3``
    * - R14
      - With link priority alternating in every cycle, a ready pattern that frees one credit every second cycle
        grants the same link each time and starves the other.
@@ -134,3 +135,11 @@ has not been made. Testbench runs are named by their plusargs.
      - None. No bit is lost and the hold margin stays 1.25 ns less the tile's insertion delay. The shift
        simulation counts the extra stage (Specification, Scan).
      - scan shift simulation of the final netlists (not yet built)
+   * - R19
+     - The allocator gives each header to the lowest-numbered tile with credit. In sustained traffic at two copies
+       per header the four west tiles run at one copy per cycle and the east tiles stay nearly idle, so the
+       even spread of 0.5 copies per tile that the plan assumed does not occur.
+     - minor
+     - None. Throughput is set by the links and holds. A west tile at its full rate is the heavier load, so the
+       tile's power and IR drop are judged on the worse case.
+     - ``+test=workload`` (4,000 copies and 2,000 headers per 1,000 cycles)

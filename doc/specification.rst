@@ -85,9 +85,19 @@ Copy merge and port maps
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The merge of link k sits on the spine beside row k and serves tile k and tile 4+k. It grants one of the two
-tiles a cycle ahead (``out_grant`` is a register) and alternates between them when both hold a copy. The two port
-maps of its row sit beside it, so a map lookup never crosses the spine. The merge never removes a copy. A
-disabled entry sets the discard flag, and every copy carries the number of the tile that made it.
+tiles a cycle ahead (``out_grant`` is a register), and only when its merge register will have room on the next
+edge. The grant goes to the tile that holds a copy which is not being taken in this cycle. When both hold one,
+it goes to the tile not served last, and when neither does, to the tile of the row that last received a header.
+
+The two port maps of the row sit beside the merge, so a map lookup never crosses the spine. Both maps are read in
+parallel with the logical port of each tile's output register, and the grant selects one entry. The merge writes
+the queue identifier from the entry, the tile number, and sets the discard flag when the entry is disabled or
+the tile set it. A malformed copy carries port 0 and a set discard flag, so it takes port 0's queue and stays
+discarded with no logic of its own. The merge never removes a copy.
+
+The link output register and its skid entry form E7. ``qm*_valid`` and ``qm*_copy`` are registers, and with
+``qm*_ready`` high the skid entry stays empty and the link carries one copy per cycle. The merge keeps each
+tile's order, so the copies of one header leave in the order in which their tile made them.
 
 Register block
 ~~~~~~~~~~~~~~
