@@ -324,9 +324,14 @@ The test controller must keep the changeover sequence in Interface, Test modes. 
 edges are staggered. The last shift edge of group 3 comes 3.75 ns after that of ``clk_core``, so ``scan_en`` must
 stay high until then, or group 3 would load functional data in its last shift. ``clk_shift_3`` is high until
 6.25 ns, and the capture edge needs all five clocks to rise together, so it cannot come before the next full
-period of ``clk_shift_3`` (8.75 ns). ``scan_en`` is timed in capture mode as an input of ``clk_core`` at 200 MHz,
-at both levels. The tile's ``scan_en`` port also drives every clock gate's test enable, so in capture every gated
-register loads only under its functional enable, and the gate enables are timed in that mode.
+period of ``clk_shift_3`` (8.75 ns).
+
+``scan_en`` is timed in capture mode as an input of ``clk_core`` at 200 MHz, at both levels, with the capture
+edge one period after the edge that launches it. The controller must therefore lower ``scan_en`` within the
+top's budget (see Timing budgets) after the last ``clk_shift_3`` shift edge, and raise it again within the same
+budget after the capture edge, with the first shift edge of the unload at least one period after the capture
+edge. The tile's ``scan_en`` port also drives every clock gate's test enable, so in capture every gated register
+loads only under its functional enable, and the gate enables are timed in that mode.
 
 Resets
 ------
@@ -483,9 +488,14 @@ Ports                  Clock      Delay outside the engine
 ``pl*``                clk_core   355 ps
 ``qm*``                clk_core   445 ps
 ``reg_*``              clk_reg    1.8 ns
+``scan_en`` (capture)  clk_core   2.0 ns, which leaves 3.0 ns for the enable tree
+``rst_core_n``,        clk_core,  2.0 ns, because the test-mode bypass takes them past the
+``rst_reg_n``          clk_reg    synchronizers
+(capture)
 ====================== ========== ===================================================
 
-The tile's budgets follow from its registered boundary.
+The capture-mode budgets are the project's own, at 200 MHz. The tile's budgets follow from its registered
+boundary.
 
 ====================== ===================================================================================
 Tile ports             Budget
@@ -498,6 +508,8 @@ inputs                 arrive up to 500 ps after the clock, because they come fr
 outputs                leave within 250 ps of the clock, because the merge register is within 20 um
 clock                  the top's tree delivers the tile's clock pin early by the tile's own insertion delay,
                        so that top registers and tile port registers see the same arrival within 20 ps
+``scan_en`` (capture)  arrives up to 3.5 ns after the clock: the top's 2.0 ns and 1.5 ns for its part of the
+                       enable tree
 hold                   at least 10 ps of hold slack in the tile's own run, because hold inside a block reads
                        worse when it is timed flat
 ====================== ===================================================================================
