@@ -488,13 +488,12 @@ Ports                  Clock      Delay outside the engine
 ``pl*``                clk_core   355 ps
 ``qm*``                clk_core   445 ps
 ``reg_*``              clk_reg    1.8 ns
-``scan_en`` (capture)  clk_core   2.0 ns, which leaves 3.0 ns for the enable tree
-``rst_core_n``,        clk_core,  2.0 ns, because the test-mode bypass takes them past the
-``rst_reg_n``          clk_reg    synchronizers
-(capture)
+``scan_en`` (capt.)    clk_core   2.0 ns, which leaves 3.0 ns for the enable tree
+``rst_core_n`` (capt.) clk_core   2.0 ns, because the test-mode bypass takes it past the synchronizer
+``rst_reg_n`` (capt.)  clk_reg    2.0 ns, for the same reason
 ====================== ========== ===================================================
 
-The capture-mode budgets are the project's own, at 200 MHz. The tile's budgets follow from its registered
+The capture-mode budgets (capt.) are the project's own, at 200 MHz. The tile's budgets follow from its registered
 boundary.
 
 ====================== ===================================================================================
