@@ -1026,8 +1026,10 @@ module mce_tb;
     expect_read(8'h85, 32'h033, "MAP_ALL reads tile 0");
     expect_read(8'h15, 32'h155, "other tile kept");
 
-    // Unused addresses
-    if (!failed) $display("registers: unused addresses");
+    // Every bit of every entry written and read as one and as zero
+    if (!failed) $display("registers: every entry with a pattern, unused addresses, then the inverse pattern");
+    for (int e = 0; e < ENTRIES; e++) register_write(8'(e), 32'((e * 37) ^ 9'h0A5));
+
     for (int address = 8'h97; address <= 8'hFF; address += 13) begin
       register_write(8'(address), 32'hFFFF_FFFF);
       expect_read(8'(address), 0, "unused");
@@ -1035,6 +1037,8 @@ module mce_tb;
     register_write(8'hFF, 32'hFFFF_FFFF);
     expect_read(8'hFF, 0, "unused");
     for (int e = 0; e < ENTRIES; e++) expect_read(8'(e), 32'(map_now[e]), "map after unused writes");
+    for (int e = 0; e < ENTRIES; e++) register_write(8'(e), 32'(~map_now[e]));
+    for (int e = 0; e < ENTRIES; e++) expect_read(8'(e), 32'(map_now[e]), "inverse pattern");
 
     // Counters with traffic, read while counting, then idle and cleared
     if (!failed) $display("registers: counters");
