@@ -37,7 +37,8 @@ mce_top     clock and reset   Synchronizes both resets and selects the clock of 
 Ingress steering
 ~~~~~~~~~~~~~~~~
 
-Each parser link has a skid buffer in the south band, so ``pl*_ready`` can be driven from a register.
+Each parser link has a two-entry skid buffer in the south band, a head register and a skid entry.
+``pl*_ready`` is a register that is high when the skid entry will be empty after the edge.
 The allocator looks at both skid buffers in each cycle and grants each valid link a different tile whose credit
 counter is not zero. The granted header goes from the skid buffer straight to the tile's input register. The only
 logic on the way is a 2:1 link select placed beside each tile, so no feed register sits between the south band
@@ -121,8 +122,9 @@ every row.
 Clock and reset
 ~~~~~~~~~~~~~~~
 
-Each reset has a two-flop synchronizer with a bypass that ``test_mode`` selects. Each tile clock comes from a
-clock mux that gives ``clk_core`` in functional mode and the shift clock of the tile's phase group in test mode.
+Each reset has a two-flop synchronizer with a bypass that ``test_mode`` selects. The clock of a tile in phase
+groups 1 to 3 comes from a clock mux that gives ``clk_core`` in functional mode and the group's shift clock in
+test mode. The group 0 tile takes ``clk_core`` directly.
 Clock gates, clock muxes and synchronizers are wrappers around kit cells. No ASAP7 scan flop has an asynchronous
 reset, so every register has a synchronous reset or none. A clock gate's enable includes its domain's reset, so
 that a gated register also clears.
