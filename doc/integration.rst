@@ -10,21 +10,28 @@ do around the block.
 Hand-off views
 --------------
 
-================= ====================================================== ===============
-View              Contents                                               Status
-================= ====================================================== ===============
-GDS               ``mce_top`` with the eight tiles merged in             not built yet
-LEF               abstract of ``mce_top``, pins on the south and north   not built yet
-                  edges, grid pins on M9
-Liberty           timing model of ``mce_top`` for each mode (func,       not built yet
-                  shift, capture) at the SS, TT and FF corners
-netlist           final Verilog netlist of ``mce_top`` and ``mce_tile``  not built yet
-SPEF              parasitics of each level at each corner                not built yet
-SDC               constraints of ``mce_top`` for each mode               not built yet
-================= ====================================================== ===============
+============= ======================================================== ==================================
+View          Contents                                                 Status
+============= ======================================================== ==================================
+GDS           ``mce_top`` with the eight tiles merged in               not built yet
+LEF           abstract of ``mce_top``, pins on the south and north     not built yet
+              edges, grid pins on M9
+Liberty       timing model of ``mce_top`` for each mode (func, shift,  not built yet
+              capture) at the SS, TT and FF corners
+netlist       final Verilog netlist of ``mce_top`` and ``mce_tile``    not built yet
+SPEF          parasitics of each level at each corner                  not built yet
+SDC           constraints of ``mce_top`` for each mode                 committed for both levels and
+                                                                       every mode
+tile abstract LEF of ``mce_tile`` and its Liberty at the slow, typical functional mode from the placed
+              and fast corners                                         tile (``make tile-abstract``), not
+                                                                       yet from the routed tile
+IR maps       static drop of each level for the functional and the     not built yet
+              shift workload
+============= ======================================================== ==================================
 
-The views are built by ``make`` from a clean checkout with the installed tools. The hand-off stage of the flow
-does not exist yet, so none of them has been built, and the table will say where each lands once it does.
+The views are built by ``make`` from a clean checkout with the installed tools. The hand-off stage of the top's
+flow does not exist yet, so the views of ``mce_top`` have not been built, and the table will say where each lands
+once it does. The constraints are in the repository by level and mode (``constraints/``).
 
 Clocks
 ------
@@ -39,7 +46,8 @@ The chip's test clock controller supplies every test clock, because the block ge
   are stopped, because the tile clock muxes are plain gates and would pass a glitch,
 - in shift, run all five clocks at 200 MHz with ``clk_shift_g`` rising 1.25 g ns after ``clk_core``,
 - in capture, make all five clocks rise together,
-- keep the changeover sequence between the last shift edge and the capture edge (Interface, Test modes),
+- keep the changeover sequence between the last shift edge and the capture edge (Interface, Test modes), with
+  ``scan_en`` switched within its capture-mode budget (Specification, Scan and Timing budgets),
 - hold both resets high in shift.
 
 In functional mode the shift clocks are not used, and each tile's clock mux selects ``clk_core``.
