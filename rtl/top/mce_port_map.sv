@@ -88,7 +88,8 @@ module mce_port_map
   // Return the addressed entry in two steps
   // The access sequencer waits for both steps, so the wide read select gets a cycle of its own.
   always_comb begin
-    column_select = '{default: '0};
+    column_select[0] = '0;
+    column_select[1] = '0;
     for (int p = 0; p < PORTS; p++) begin
       column_select[0] = column_select[0] | ({MAP_ENTRY_BITS{bus_port[p]}} & entries[0][p]);
       column_select[1] = column_select[1] | ({MAP_ENTRY_BITS{bus_port[p]}} & entries[1][p]);
