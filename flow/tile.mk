@@ -47,10 +47,10 @@ tile-synth: $(TILE)/1_synth.v
 export TILE_UTILIZATION := 0.54
 export TILE_TREE_GROWTH := 0.12
 export TILE_CROSSBAR_DENSITY := 0.45
-export TILE_PDN_M5_PITCH := 5.4
+export TILE_PDN_M5_PITCH := 2.7
 export TILE_PDN_M6_WIDTH := 0.288
 export TILE_PDN_M6_SPACING := 0.096
-export TILE_PDN_M6_PITCH := 10.8
+export TILE_PDN_M6_PITCH := 5.4
 export TILE_PDN_M6_OFFSET := 0.513
 tile_floorplan_settings = $(TILE_UTILIZATION) $(TILE_TREE_GROWTH) $(TILE_CROSSBAR_DENSITY) \
   $(TILE_PDN_M6_WIDTH) $(TILE_PDN_M6_SPACING) $(TILE_PDN_M6_PITCH) $(TILE_PDN_M6_OFFSET)
@@ -96,12 +96,14 @@ $(TILE)/3_scan_stitch.odb: $(TILE)/3_scan_stitch.stamp
 	@grep '^scan_stitch:' $(TILE_LOGS)/3_scan_stitch.log
 
 # 3 detailed placement, repair and the placed picture
-$(TILE)/3_place.stamp: $(TILE)/3_scan_stitch.odb $(TILE_SDC_FILES) $(TILE_SCRIPTS)/place.tcl $(TILE_SCRIPTS)/picture.py flow/common/open.tcl tile-force
+$(TILE)/3_place.stamp: $(TILE)/3_scan_stitch.odb $(TILE_SDC_FILES) $(TILE_SCRIPTS)/place.tcl $(TILE_SCRIPTS)/congestion.tcl \
+    $(TILE_SCRIPTS)/picture.py flow/common/open.tcl tile-force
 	@$(STAMP) $@ $(filter-out tile-force,$^)
 $(TILE)/3_place.odb: $(TILE)/3_place.stamp $(TILE_SLOW_LIBS)
 	@$(call tile_run,env $(call tile_open_slow,$(TILE)/3_scan_stitch.odb) $(TILE_OPENROAD) $(TILE_SCRIPTS)/place.tcl,3_place)
+	@$(call tile_run,env $(call tile_open_slow,$@) $(TILE_OPENROAD) $(TILE_SCRIPTS)/congestion.tcl,3_place_congestion)
 	@$(call tile_run,$(TILE_PYTHON) $(TILE_SCRIPTS)/picture.py $(TILE)/3_place.png,3_place_picture)
-	@grep -E '^place:|^picture:|^(worst slack|tns)|Total overflow|design area' $(TILE_LOGS)/3_place.log $(TILE_LOGS)/3_place_picture.log
+	@grep -hE '^place:|^picture:|^Total  |^(worst slack|tns)' $(TILE_LOGS)/3_place.log $(TILE_LOGS)/3_place_congestion.log $(TILE_LOGS)/3_place_picture.log
 tile-place: $(TILE)/3_place.odb
 
 # Abstract: LEF and one Liberty view per corner, timed from the constraints without driving cells

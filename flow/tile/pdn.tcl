@@ -15,7 +15,9 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build the grid: rails on M1 and M2, straps on M5 and M6, pins on the M6 straps.
-# M6 straps stand at twice the M5 pitch to leave M6 to the pins and signals; M3 and M4 carry no grid.
+# The straps stand at half the platform's pitch (M5 2.7 um, M6 5.4 um), because the rails between
+# M5 straps set most of the drop at the decoder's hot spot and M5 and M6 carry few signals here.
+# M3 and M4, where routing is scarce, carry only the via stacks.
 define_pdn_grid -name tile -voltage_domains CORE -pins M6
 add_pdn_stripe -grid tile -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid tile -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins

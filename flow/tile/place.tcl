@@ -65,6 +65,3 @@ puts [format "place: Vt shares of cells LVT %.1f%% RVT %.1f%% SLVT %.1f%%" \
   [expr {100.0 * $vt_cells(L) / $cells}] [expr {100.0 * $vt_cells(R) / $cells}] [expr {100.0 * $vt_cells(SL) / $cells}]]
 
 write_db $build/3_place.odb
-
-# Route globally for congestion only; the database keeps no guides
-global_route -allow_congestion -congestion_report_file $reports/3_place_congestion.rpt
