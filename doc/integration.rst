@@ -52,9 +52,9 @@ The chip's test clock controller supplies every test clock, because the block ge
 
 In functional mode the shift clocks are not used, and each tile's clock mux selects ``clk_core``.
 
-The 32 scan chains run from ``scan_in[i]`` to ``scan_out[i]``. A chain inverts at every flop, and the chains
-through tiles of groups 2 and 3 do not have as many shift stages as they have flops. Take the stage count of each
-chain from Specification, Scan, when you set up the pattern generator.
+The 32 scan chains run from ``scan_in[i]`` to ``scan_out[i]``. A chain inverts at every flop, and a chain through
+a group 2 tile has one shift stage fewer than it has flops. Take the stage count of each chain from
+Specification, Scan, when you set up the pattern generator.
 
 Resets
 ------
@@ -100,9 +100,11 @@ Power grid and bumps
 --------------------
 
 The top's grid is an M8 and M9 mesh aligned with the chip's bump array, and M7 carries only its via landings.
-The block was analysed with bumps on a 50 um array, VDD and VSS alternating in both directions, each bump feeding
-the M9 straps inside a 20 um square pad centred on it, and no other feed. You must place the block so that the
-bump array falls on its M9 straps as in that analysis, and connect no other supply to its grid.
+The block's IR analysis models bumps on a 50 um array centred on the block, with a bump row and a bump column
+25 um either side of its centre lines, VDD and VSS alternating in both directions. Each bump feeds the M9 straps
+inside a 20 um square pad centred on it, and nothing else feeds the grid. You must place the block so that the
+chip's bump array falls where that model puts it, and connect no other supply to its grid. The IR analysis has
+not been run yet.
 
 The static drop inside the block, from bump to cell, is held to the Specification's share (Specification, Power
 grid and IR drop). The drop in the package and in the chip's own bump connection comes on top and is not part of
