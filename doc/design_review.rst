@@ -74,7 +74,8 @@ run" or "not yet built" is the intended cover and has not been made.
        ``out_valid`` for a stale copy after reset.
      - moderate
      - Every clock gate's enable includes its domain's reset.
-     - four-state reset simulation (not yet built), ``+test=core_resets``
+     - four-state reset simulation (``python3 checks/reset_sim.py top`` passes on the RTL with no unknown control
+       output in 448 samples, netlists not yet run), ``+test=core_resets``
    * - R10
      - After ``rst_core_n`` fell, ``pl*_ready`` and ``qm*_valid`` stayed active for several cycles, and the tiles
        entered reset one edge after the top, so a returned credit could land in a counter just cleared.
