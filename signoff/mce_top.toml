@@ -152,3 +152,14 @@ reason = "in test mode the reset bypass drives the registers straight from the p
 scheme = "static"
 from = ["test_mode"]
 reason = "set by the test controller before any clock runs and held for the whole mode"
+
+# Constant outputs and unread inputs
+[[allow]]
+what = "constant_output"
+names = ["qm0_copy[10]", "qm0_copy[9]", "qm1_copy[10]", "qm1_copy[9]", "qm2_copy[10]", "qm2_copy[9]", "qm3_copy[10]", "qm3_copy[9]"]
+reason = "link k carries only tiles k and 4+k, so bits 10:9 of the tile number in its copies always equal k"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[31]", "reg_wdata[30]", "reg_wdata[29]", "reg_wdata[28]", "reg_wdata[27]", "reg_wdata[26]", "reg_wdata[25]", "reg_wdata[24]", "reg_wdata[23]", "reg_wdata[22]", "reg_wdata[21]", "reg_wdata[20]", "reg_wdata[19]", "reg_wdata[18]", "reg_wdata[17]", "reg_wdata[16]", "reg_wdata[15]", "reg_wdata[14]", "reg_wdata[13]", "reg_wdata[12]", "reg_wdata[11]", "reg_wdata[10]", "reg_wdata[9]"]
+reason = "only a port map entry stores write data, in bits 8:0; counters clear on any write and other addresses ignore it"
