@@ -144,3 +144,16 @@ def module_ports(check, path, module):
     if not ports:
         check.cannot_run(f"no ports found on {module} in {path}")
     return ports
+
+
+def liberty_files(check, corner):
+    """The kit's Liberty of one corner (SS, TT, FF), every Vt, as the flow reads it."""
+    folder = PLATFORM / "lib" / "NLDM"
+    files = []
+    for vt in ("LVT", "RVT", "SLVT"):
+        for group in ("AO", "INVBUF", "OA", "SIMPLE", "SEQ"):
+            found = sorted(folder.glob(f"asap7sc7p5t_{group}_{vt}_{corner}_nldm_2*.lib*"))
+            if not found:
+                check.cannot_run(f"no Liberty for {group} {vt} {corner} in {folder}")
+            files.append(found[-1])
+    return files
