@@ -91,6 +91,17 @@ def directed_set(generator):
         headers.append(tree(generator, random_ports(generator, n), split(generator, generator.randint(0, limit), n)))
         headers.append(tree(generator, list(range(m.PORTS - n, m.PORTS)), split(generator, limit, n)))
 
+    # Every start of every child, with a nonzero size
+    for n in range(1, m.PORTS + 1):
+        limit = 29 - n
+        for k in range(n):
+            for offset in generator.sample(range(limit), min(2, limit)) if k else [0]:
+                lengths = [0] * n
+                lengths[k] = limit - offset
+                if k:
+                    lengths[generator.randrange(k)] = offset
+                headers.append(tree(generator, random_ports(generator, n), lengths))
+
     # Every malformed kind
     for variant in range(4):
         for _ in range(4):
@@ -99,6 +110,10 @@ def directed_set(generator):
         ports = random_ports(generator, n)
         lengths = split(generator, 30 - n, n)
         headers.append(m.raw_header(m.KIND_TREE, sum(1 << p for p in ports), bytes(lengths)))
+    for position in range(m.PORTS):
+        lengths = [0] * m.PORTS
+        lengths[position] = 32 << position % 3
+        headers.append(m.raw_header(m.KIND_TREE, 0xFFFF, bytes(lengths)))
     headers.append(m.raw_header(m.KIND_TREE, 0x0003, bytes([255, 3])))
     headers.append(m.raw_header(m.KIND_TREE, 0x0101, bytes([128, 128])))
     headers.append(m.raw_header(m.KIND_TREE, 0xFFFF, bytes([255] * 16)))

@@ -26,9 +26,13 @@ module mce_tb;
   localparam int HISTORY = 32768;
   localparam int ENTRIES = TILES * PORTS;
 
-  // Edges after a reset assertion by which the handshake outputs must be low
+  // Edges after a reset assertion by which the handshake outputs must be low:
+  // two synchronizer flops, the distribution register, then the port register
   localparam int CORE_RESET_ENTRY = 5;
   localparam int REG_RESET_ENTRY = 4;
+
+  // Idle-engine latency, E0 to E7 in the specification's pipeline
+  localparam int FIRST_COPY_LATENCY = 7;
 
   // Copies past the merge that may still carry a replaced map entry
   localparam int MAP_COPIES_IN_FLIGHT = 4;
@@ -874,6 +878,8 @@ module mce_tb;
     if (!failed) $display("latency: %0d idle-engine headers, first copy %0d to %0d edges after acceptance", latency_samples, latency_minimum, latency_maximum);
     if (!failed) $display("FIGURE first_copy_latency_cycles %0d", latency_maximum);
     if (latency_maximum > 12) fail($sformatf("first-copy latency %0d over 12 cycles", latency_maximum));
+    if (latency_minimum != FIRST_COPY_LATENCY || latency_maximum != FIRST_COPY_LATENCY)
+      fail($sformatf("first-copy latency %0d to %0d, the specification gives %0d", latency_minimum, latency_maximum, FIRST_COPY_LATENCY));
   endtask
 
   task automatic run_directed();
