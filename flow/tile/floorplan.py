@@ -104,7 +104,8 @@ keepout = 0.2
 
 
 def clear_of_straps(y):
-    start = (y - core[1] - strap_offset + keepout) % strap_pitch
+    # pdngen's offset places the first strap's centre, and its pair follows above
+    start = (y - core[1] - strap_offset + strap_width / 2 + keepout) % strap_pitch
     return start > 2 * strap_width + strap_spacing + 2 * keepout
 
 
