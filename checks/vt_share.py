@@ -85,6 +85,6 @@ for level, path in inputs:
               f"{100 * hold_area / area:.2f}%", f"< {HOLD_LIMIT:.0f}%, all modes together", 100 * hold_area / area < HOLD_LIMIT)
 
 if not repairs:
-    check.notes.append("the flow has no hold repair yet, so no cell is a hold buffer; the figure is that of this input")
+    check.notes.append("the flow has no hold repair yet; cells named hold* are counted wherever they come from")
 check.notes.append("hold buffers of every mode are counted together, and under 8% together is under 8% in each mode")
 check.finish()

@@ -1,0 +1,74 @@
+# Each check against its bad input
+
+import argparse
+import os
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from common import BUILD, ROOT, Check
+
+CASES = ROOT / "tests" / "cases" / "checks"
+OPENROAD_PYTHON = ["openroad", "-python", "-no_splash", "-exit", "-threads", "1"]
+
+parser = argparse.ArgumentParser(description="Run every check on its bad input and expect the planted faults to fail.")
+parser.add_argument("--tile-database", default="build/mce_tile/3_place.odb",
+                    help="the tile's placed database, before its clock tree (floorplan and clock cases)")
+args = parser.parse_args()
+
+work = BUILD / "selftest"
+work.mkdir(parents=True, exist_ok=True)
+planted = work / "floorplan_bad.odb"
+flat = CASES / "flat_bad"
+
+# Each case: name, commands (the last one is the check), rows that must fail, rows that must pass
+cases = [
+    ("floorplan", [[*OPENROAD_PYTHON, CASES / "plant_floorplan_faults.py", args.tile_database, planted],
+                   [*OPENROAD_PYTHON, "checks/floorplan.py", "tile", planted, "--stage", "placed"]],
+     [r"outline height / width", r"pins off their layers", r"ingress pins \(\d+\) not in the southern half", r"chain 2"],
+     [r"pins off the spine \(west\) edge"]),
+    ("vt_share", [[*OPENROAD_PYTHON, "checks/vt_share.py", "--tile", CASES / "vt_share_bad.v"]],
+     [r"tile SLVT share", r"tile hold buffers"], []),
+    ("reset_sim", [["python3", "checks/reset_sim.py", "tile", "--rtl", CASES / "reset_bad_tile.v", "--out", work / "reset"]],
+     [r"rtl: unknown control outputs after reset"], []),
+    ("scan_shift", [["python3", "checks/scan_shift.py", "tile", CASES / "scan_bad_tile.v", "--out", work / "scan"]],
+     [r"chain 2: 3 flops"], [r"chain 0: 3 flops", r"chain 1: 3 flops", r"chain 3: 3 flops"]),
+    ("clock_tree", [["python3", "checks/clock_tree.py", "tile", "--database", args.tile_database, "--out", work / "clock"]],
+     [r"clock buffers and inverters on clock nets"], []),
+    ("flat_timing", [["python3", "checks/flat_timing.py", "--tile-run", flat / "tile", "--top-run", flat / "top",
+                      "--constraints", f"{flat}/mce_top_{{mode}}.sdc", "--modes", "func", "--out", work / "flat"]],
+     [r"func SS worst setup slack", r"func FF worst setup slack"], [r"func SS drivers without parasitics"]),
+]
+
+check = Check("selftest")
+for name, commands, must_fail, must_pass in cases:
+    check.say(f"{name}: running {len(commands)} command(s)")
+    log = work / f"{name}.log"
+    with open(log, "w") as file:
+        for command in commands:
+            try:
+                result = subprocess.run([str(part) for part in command], cwd=ROOT, stdout=file,
+                                        stderr=subprocess.STDOUT, timeout=1800)
+            except subprocess.TimeoutExpired:
+                result = None
+                break
+            if result.returncode != 0 and command is not commands[-1]:
+                break
+    text = log.read_text(errors="replace")
+    verdict = re.search(r"^CHECK (\S+) (PASS|FAIL)$", text, re.M)
+    if result is None or verdict is None:
+        check.row(f"{name}: verdict", "no verdict (time-out or crash)", "CHECK ... FAIL", False)
+        continue
+    # A check that could not run exits with 2, which is not the failure this case plants
+    check.row(f"{name}: verdict", f"{verdict.group(2)}, exit {result.returncode}", "FAIL, exit 1",
+              verdict.group(2) == "FAIL" and result.returncode == 1)
+    for row in must_fail:
+        hit = re.search(rf"^\S+: {row}[^\n]*\) FAIL$", text, re.M)
+        check.row(f"{name}: '{row}' fails", "yes" if hit else "no", "yes", hit is not None)
+    for row in must_pass:
+        hit = re.search(rf"^\S+: {row}[^\n]*\) pass$", text, re.M)
+        check.row(f"{name}: '{row}' passes", "yes" if hit else "no", "yes", hit is not None)
+check.say(f"logs in {work}")
+check.finish()
