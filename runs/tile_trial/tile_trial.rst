@@ -2,44 +2,51 @@ Tile trial through placement
 ============================
 
 This run took the tile RTL (rtl/tile at commit 3944acd) through ``make tile-place tile-abstract`` with the flow at
-commit 9d029dc. It decided the crossbar fence and the strap pitches of the tile grid. Timing is at the slow corner
+commit 1c06ef6. It decided the crossbar fence and the strap pitches of the tile grid. Timing is at the slow corner
 (SS, 0.63 V, 100 C) from ``constraints/mce_tile_func.sdc``, with ideal clocks and placement parasitics, so it
 carries no clock tree, hold repair or routing.
 
 Results
 -------
 
-======================================= ================================ ===========================================
-Figure                                  Value                            Source
-======================================= ================================ ===========================================
-Synthesized cells, area, flops          15,296 cells, 2,149.8 um2, 3,884  reports/1_synth_summary.txt
-SLVT share (synthesis, placement)       21.8%, 17.6% of cells            1_synth_summary.txt, logs/3_place.log
-Outline (die, core)                     69.336 x 76.140 um, 68.256 x 75.060 um  logs/2_floorplan.log
-Placed cells and utilization            15,373 cells, 2,478.7 um2, 48.4%  logs/3_place.log (taps included)
-WNS, TNS at global placement            +40.2 ps, 0                       logs/3_gpl.log
-WNS, TNS after repair                   +22.9 ps, 0                       logs/3_place.log
-Global route overflow                   0 on M2 to M6 (usage 26%)         logs/3_place_congestion.log
-Scan chains                             4 x 971 flops, 0% spread          scan_chains.txt
-Estimated worst drop, typical corner    1.78% VDD, 1.92% VSS              logs/abstract_typical.log
-Early sign-off on 3_gpl.odb             SIGNOFF PARTIAL, 5 of 5 passed    signoff_early
-======================================= ================================ ===========================================
+==================================== ========================================== =============================================
+Figure                               Value                                      Source
+==================================== ========================================== =============================================
+Synthesized cells, area, flops       15,296 cells, 2,149.8 um2, 3,884 flops     reports/1_synth_summary.txt
+SLVT share (synthesis, placement)    21.8%, 17.6% of cells                      reports/1_synth_summary.txt, logs/3_place.log
+Outline (die, core)                  69.336 x 76.140 um, 68.256 x 75.060 um     logs/2_floorplan.log
+Placed cells and utilization         15,374 cells, 2,478.8 um2, 48.4% with taps logs/3_place.log
+WNS, TNS at global placement         +47.7 ps, 0                                logs/3_gpl.log
+WNS, TNS after repair                +31.0 ps, 0                                logs/3_place.log
+Global route overflow                0 on M2 to M6, 26% usage                   logs/3_place_congestion.log
+Scan chains                          4 x 971 flops, 0% spread                   scan_chains.txt
+Estimated worst drop, typical corner 2.46% VDD, 2.33% VSS                       logs/abstract_typical.log
+Early sign-off on 3_gpl.odb          SIGNOFF PARTIAL, 5 of 5 passed             signoff_early
+==================================== ========================================== =============================================
 
 All paths are relative to build/mce_tile. The tile is smaller than planned: 15,300 cells against 25,000, so the
 core came out at 5,120 um2 rather than 7,000 um2.
 
+A clean ``make tile-gpl`` (synthesis to global placement, 6 threads) took 2 min 2 s. ``make tile-place
+tile-abstract`` from the floorplan on took 3 min 38 s.
+
+The placement check in 3_gpl failed as it should on three bad inputs: an SDC naming a port and a pin that do not
+exist (three STA warnings), the same SDC without output delays (275 outputs missing set_output_delay in
+check_setup), and buffers kept by timing-driven placement before their supplies were connected (820 supply pins).
+
 Worst paths
 -----------
 
-================================ ============================================== ======= ========= =======
-Start                            End                                            Cells   Arrival   Slack
-================================ ============================================== ======= ========= =======
-header[224] (input register)     u_copy_scheduler/slot_malformed[0]             22      816.5 ps  22.9 ps
-header[224]                      u_copy_scheduler/slot_malformed[1]             22      812.8 ps  26.8 ps
-out_grant (port, 500 ps)         u_copy_scheduler/slot_position[0][0]           8       802.3 ps  31.8 ps
-================================ ============================================== ======= ========= =======
+============================ ================================== ===== ======== =======
+Start                        End                                Cells Arrival  Slack
+============================ ================================== ===== ======== =======
+header[216] (input register) u_copy_scheduler/slot_malformed[0] 21    809.0 ps 31.0 ps
+out_grant (port, 500 ps)     u_copy_scheduler/pick_size[4]      9     806.7 ps 33.2 ps
+header[216]                  u_copy_scheduler/slot_malformed[1] 21    805.4 ps 34.2 ps
+============================ ================================== ===== ======== =======
 
 The first path runs from the input register through the offset decoder's length sum and the extractor's check
-into the scheduler, across three units that synthesis keeps apart. The third spends 300 ps inside the tile after
+into the scheduler, across three units that synthesis keeps apart. The second spends 300 ps inside the tile after
 the port's 500 ps budget.
 
 Crossbar placement
@@ -59,7 +66,9 @@ Power grid
 
 The platform's pitches with M6 doubled (M5 5.4 um, M6 10.8 um) gave an estimated worst drop of 33 mV (4.7%) on
 VDD at 37 mW, most of it along the M1 and M2 rails between M5 straps at the offset decoder. Halving both pitches
-(M5 2.7 um, M6 5.4 um) gave 12.5 mV (1.8%) in the same analysis, with average drop 0.7 mV. M5 and M6 carry 10%
+(M5 2.7 um, M6 5.4 um) gave 12.5 mV (1.8%) in the same analysis, with average drop 0.7 mV. The final run,
+whose pins moved clear of the straps, read 17.2 mV (2.5%) at the decoder, so the worst figure follows the local
+power density of each placement. M5 and M6 carry 10%
 and 2% of the signal demand, so the denser straps cost little routing. The estimate uses 25% input activity and
 analyze_power_grid fed at the M6 straps, not the sign-off workload.
 
@@ -68,5 +77,5 @@ Not checked
 
 - Clock tree, hold, routing and the shift and capture modes were not run. The abstract views come from the placed
   tile with an ideal clock, so they carry no insertion delay.
-- The estimated drop still exceeds the tile's share (0.6% at 1.25 times measured power) by about three times.
+- The estimated drop still exceeds the tile's share (0.6% at 1.25 times measured power) by about five times.
 - The scan chains were not simulated.
