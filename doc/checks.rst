@@ -1,0 +1,162 @@
+Project checks
+==============
+
+The sign-off command judges most of the block: function, equivalence, timing of each level, layout and IR drop.
+The scripts in ``checks/`` cover the targets of the Specification that it does not measure, the scan shift
+simulation, the four-state reset simulation and flat timing across the two levels. Each script prints its
+progress, then a table of figures against limits, and ends with ``CHECK NAME PASS`` or ``CHECK NAME FAIL``. It
+exits with 1 on a failed limit and with 2 when it cannot run. A missing tool, file or report, a crash or a
+time-out is a failure, never a pass.
+
+Running the checks
+------------------
+
+Every check has a make target. The inputs default to the final databases and the sign-off outputs, and you can
+point a target at another database on the command line, for example
+``make check-scan-tile CHECK_TILE_DB=build/mce_tile/3_place.odb``.
+
+==================== ================================ ===================================================
+Target               Script                           Default input
+==================== ================================ ===================================================
+check-floorplan-tile ``checks/floorplan.py``          ``build/mce_tile/3_gpl.odb``, at stage ``gpl`` (CI)
+check-floorplan-top  ``checks/floorplan.py``          ``CHECK_TOP_DB`` and ``CHECK_TILE_DB``
+check-vt             ``checks/vt_share.py``           ``CHECK_TILE_DB`` and ``CHECK_TOP_DB``
+check-reset-sim      ``checks/reset_sim.py``          the RTL, and ``CHECK_TILE_NETLIST`` and
+                                                      ``CHECK_TOP_NETLIST`` (synthesized)
+check-scan-tile      ``checks/scan_shift.py``         ``CHECK_TILE_DB`` (``build/mce_tile/6_final.odb``)
+check-scan-top       ``checks/scan_shift.py``         ``CHECK_TOP_DB`` with ``CHECK_TILE_DB``
+check-clock          ``checks/clock_tree.py``         ``CHECK_TILE_DB``, and both sign-off outputs
+check-flat           ``checks/flat_timing.py``        ``CHECK_TILE_RUN`` and ``CHECK_TOP_RUN``
+                                                      (``build/signoff/mce_tile-func``, ``mce_top-func``)
+check-selftest       ``checks/selftest.py``           the bad inputs in ``tests/cases/checks/``
+==================== ================================ ===================================================
+
+The scripts on OpenDB run under ``openroad -python``, the others under ``python3``. Work files go to
+``build/checks/``. The simulations use the platform's Verilog cell models. The platform ships RVT models only,
+so the scripts write LVT and SLVT copies of them under ``build/checks/cells/``, and give every register output
+a delay of 10 ps so that a clock tree simulated without delays cannot race the data.
+
+Floorplan and scan
+------------------
+
+``floorplan.py LEVEL DATABASE --stage gpl|placed|routed`` holds a database and the flow's settings to the
+floorplan and scan targets:
+
+=============================== =====================================================================
+Item                            Limit
+=============================== =====================================================================
+tile utilization                54% within one point, on the routed tile (cells and taps over the
+                                core, without fill). Before routing it is reported, and judged
+                                against the flow's planned value (54% less the tree growth) only with
+                                ``--judge-planned``. The flow's own setting must be 54%.
+tile outline                    height to width 1.1 within 0.5%, the height along the pin edge
+tile pins                       all on the west (spine) edge, on M4 and M6 only, ``in_*`` in the
+                                southern half, ``out_*`` and ``stat_malformed`` in the northern half
+top pins                        parser links on the south edge, queue-manager links on the north edge,
+                                no signal pin above M7
+macros                          none in the tile. At the top, the eight tiles fixed, each with its pins
+                                facing the spine (the orientation follows from the tile's pin edge), in
+                                two columns with channels of at most 12 um
+keep-outs                       tile: the crossbar region with its blockage, and its cells inside the
+                                strip. Top: a blockage over every tile, no cell on a tile once placed,
+                                and the register regions of the bands and merges
+routing layers                  the flow's ``set_routing_layers`` up to M6 (tile) or M7 (top), and the
+                                supply grid on M5 and M6 (tile) or M8 and M9 (top)
+scan                            every flop a scan flop with SE from ``scan_en``, 4 chains in the tile and
+                                32 at the top, each traced from ``scan_in[i]`` through SI pins, buffers,
+                                inverters and lockup latches to ``scan_out[i]``, every scan flop on exactly
+                                one chain, lengths within 5% of the longest, and at the top a lockup latch
+                                at every crossing between phase groups
+=============================== =====================================================================
+
+At stage ``gpl`` the chains are not stitched yet. The script then says so in the scan row and does not judge
+the chains. At any later stage a tied SI pin fails. At the top, the tile's chain lengths come from the tile's
+database (``--tile-database``).
+
+It does not check signal wires above the top layer on a routed database, because sign-off's routing check
+judges that, nor pin order within a bus.
+
+SLVT share and hold buffers
+---------------------------
+
+``vt_share.py --tile INPUT --top INPUT`` reads a netlist or a database of each level. The SLVT share of cells,
+without taps and fill, must be at most 32% at each level. Hold buffers are the cells whose names start with
+``hold``, the prefix that ``repair_timing -hold`` gives them, and their area must stay under 8% of the cell area.
+Buffers inserted for every mode are counted together, so a pass holds for each mode. The flow has no hold repair
+yet, and the script says so in its output.
+
+Reset simulation
+----------------
+
+``reset_sim.py LEVEL [--netlist NETLIST] [--tile-netlist NETLIST]`` simulates the RTL (elaborated by Yosys
+into plain Verilog) and, when given, a netlist in Icarus. Every register starts unknown. ``rst_core_n`` (the
+tile's ``rst_n``) is held low for 16 ``clk_core`` cycles and ``rst_reg_n`` for 4 ``clk_reg`` cycles from time
+zero, as the Interface document gives their minimum lengths. ``test_mode``, ``scan_en`` and every data input are
+held at 0. From the end of the core reset, for 64 cycles, no control output may be unknown:
+
+===== ==================================================================
+Level Control outputs
+===== ==================================================================
+tile  ``in_credit``, ``out_valid``, ``stat_malformed``
+top   ``pl0_ready``, ``pl1_ready``, ``qm0_valid`` to ``qm3_valid``, ``reg_ack``
+===== ==================================================================
+
+It does not test each reset alone, in mid-traffic or from a random start. The testbench does that.
+
+Scan shift simulation
+---------------------
+
+``scan_shift.py LEVEL INPUT [--tile INPUT]`` writes a netlist from a database, traces the chains from the SI
+pins, and shifts a pseudo-random pattern (seed 7) through every chain for twice the longest chain plus 16
+cycles. ``test_mode`` and ``scan_en`` are 1 and the resets inactive. The clocks run at 200 MHz, with
+``clk_shift_g`` rising 1.25 g ns after ``clk_core``. Each bit must leave ``scan_out`` exactly the chain's length
+later, inverted once for every ``SDFHx1`` and inverter on the way. A mismatch reports the delay and polarity that
+the data does show. At the top the script needs the tile's netlist as well, and it fails with "not built" for
+every chain that does not yet reach its ``scan_out``.
+
+It does not simulate capture, or time the shift: sign-off and the flat timing judge the shift mode's timing.
+
+Clock tree
+----------
+
+``clock_tree.py tile --database DATABASE [--spef SPEF]`` reports the insertion delay and skew of each clock at
+the slow corner, for all registers and for the port registers, and fails when no buffer or inverter sits on a
+clock net, that is when no tree has been built. Without a SPEF the wires are estimated from placement.
+
+``clock_tree.py top`` times the top flat with the tiles' final netlists and sign-off parasitics, at the slow and
+the fast corner. For each tile, the registers behind its pins and the top's registers that drive or capture them
+must see the clock within 20 ps of each other. Port registers are found from the worst path through each
+boundary pin, so a register that is on no worst path is left out.
+
+Flat timing
+-----------
+
+``flat_timing.py`` reads the final netlist of each level from its sign-off output (``layout/final.v``), links
+``mce_top``, reads the top's parasitics and each tile's with ``read_spef -path u_tile_N``, reads each mode's SDC
+with the clocks propagated, and reports the worst setup and hold slack of every mode at the slow (SS) and fast
+(FF) corner. A negative slack, an unannotated driver or a missing file fails. Until the routed databases and
+their sign-off outputs exist it fails with "no final netlist".
+
+Self-test
+---------
+
+``selftest.py`` runs every check on a bad input and expects the check to end with ``FAIL`` (exit 1, not 2) and
+the planted rows to fail:
+
+=========== ======================================================= =============================================
+Check       Bad input                                               Rows that must fail
+=========== ======================================================= =============================================
+floorplan   the placed tile with an outline of 1:1.3, one ingress   outline, pin layers, ingress half, chain 2
+            pin in the north, one pin on M3 and chain 2 cut
+            (``plant_floorplan_faults.py``)
+vt_share    a netlist of 80% SLVT cells with two ``hold`` buffers   SLVT share, hold buffers
+reset_sim   a tile whose ``out_valid`` register has no reset        unknown control outputs after reset
+scan_shift  a tile netlist whose chain 2 has a flop with SE tied    chain 2 (chains 0, 1 and 3 must pass)
+            low
+clock_tree  the placed tile, before its clock tree                  clock buffers on clock nets
+flat_timing two small netlists with a 20 ps clock                   worst setup slack at both corners
+=========== ======================================================= =============================================
+
+The floorplan and clock cases read the tile's placed database (``build/mce_tile/3_place.odb``), so the tile
+flow must have run through placement. The top's floorplan rows (tile orientation, channels, lockup latches)
+have no bad input yet.
