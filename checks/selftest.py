@@ -16,11 +16,14 @@ OPENROAD_PYTHON = ["openroad", "-python", "-no_splash", "-exit", "-threads", "1"
 parser = argparse.ArgumentParser(description="Run every check on its bad input and expect the planted faults to fail.")
 parser.add_argument("--tile-database", default="build/mce_tile/3_place.odb",
                     help="the tile's placed database, before its clock tree (floorplan and clock cases)")
+parser.add_argument("--top-database", default="build/mce_top/3_1_gpl.odb",
+                    help="the top's globally placed database (top floorplan case)")
 args = parser.parse_args()
 
 work = BUILD / "selftest"
 work.mkdir(parents=True, exist_ok=True)
 planted = work / "floorplan_bad.odb"
+planted_top = work / "top_bad.odb"
 flat = CASES / "flat_bad"
 
 # Each case: name, commands (the last one is the check), rows that must fail, rows that must pass
@@ -29,6 +32,10 @@ cases = [
                    [*OPENROAD_PYTHON, "checks/floorplan.py", "tile", planted, "--stage", "placed"]],
      [r"outline height / width", r"pins off their layers", r"ingress pins \(\d+\) not in the southern half", r"chain 2"],
      [r"pins off the spine \(west\) edge"]),
+    ("floorplan_top", [[*OPENROAD_PYTHON, CASES / "plant_top_faults.py", args.top_database, planted_top],
+                       [*OPENROAD_PYTHON, "checks/floorplan.py", "top", planted_top, "--stage", "gpl"]],
+     [r"u_tile_4 E0 \S+ pins away from the spine", r"channel in column W at y [\d.]+: 17"],
+     [r"u_tile_0 W0 \S+ pins away from the spine"]),
     ("vt_share", [[*OPENROAD_PYTHON, "checks/vt_share.py", "--tile", CASES / "vt_share_bad.v"]],
      [r"tile SLVT share", r"tile hold buffers"], []),
     ("reset_sim", [["python3", "checks/reset_sim.py", "tile", "--rtl", CASES / "reset_bad_tile.v", "--out", work / "reset"]],
@@ -70,5 +77,20 @@ for name, commands, must_fail, must_pass in cases:
     for row in must_pass:
         hit = re.search(rf"^\S+: {row}[^\n]*\) pass$", text, re.M)
         check.row(f"{name}: '{row}' passes", "yes" if hit else "no", "yes", hit is not None)
+# Lockup latches: a chain from the top into a group 1 tile and back, with and without its latches
+sys.path.insert(0, str(ROOT / "checks"))
+from chains import Chain, crossings
+
+groups = {0: 1, 3: 0}
+chain = Chain(5)
+chain.elements = [("flop", "u_head"), ("tile", "u_tile_0"), ("flop", "u_tail"), ("tile", "u_tile_3")]
+count, bare = crossings(chain, groups)
+check.row("lockup latches: crossings without a latch found", f"{len(bare)} of {count}", "2 of 2",
+          (count, len(bare)) == (2, 2))
+chain.elements = [("flop", "u_head"), ("latch", "u_entry"), ("tile", "u_tile_0"), ("latch", "u_exit"),
+                  ("flop", "u_tail"), ("tile", "u_tile_3")]
+count, bare = crossings(chain, groups)
+check.row("lockup latches: latched crossings pass", f"{len(bare)} of {count}", "0 of 2", (count, len(bare)) == (2, 0))
+
 check.say(f"logs in {work}")
 check.finish()

@@ -149,6 +149,11 @@ Check       Bad input                                               Rows that mu
 floorplan   the placed tile with an outline of 1:1.3, one ingress   outline, pin layers, ingress half, chain 2
             pin in the north, one pin on M3 and chain 2 cut
             (``plant_floorplan_faults.py``)
+floorplan   the top after global placement with tile E0 turned     E0's pins, the channel above W0
+(top)       away from the spine and tiles W1 to W3 moved 15 um
+            north (``plant_top_faults.py``)
+chains      a chain from the top into a group 1 tile and back,      both crossings found; none with the latches
+            without and with its lockup latches
 vt_share    a netlist of 80% SLVT cells with two ``hold`` buffers   SLVT share, hold buffers
 reset_sim   a tile whose ``out_valid`` register has no reset        unknown control outputs after reset
 scan_shift  a tile netlist whose chain 2 has a flop with SE tied    chain 2 (chains 0, 1 and 3 must pass)
@@ -157,6 +162,6 @@ clock_tree  the placed tile, before its clock tree                  clock buffer
 flat_timing two small netlists with a 20 ps clock                   worst setup slack at both corners
 =========== ======================================================= =============================================
 
-The floorplan and clock cases read the tile's placed database (``build/mce_tile/3_place.odb``), so the tile
-flow must have run through placement. The top's floorplan rows (tile orientation, channels, lockup latches)
-have no bad input yet.
+The tile's floorplan and clock cases read its placed database (``build/mce_tile/3_place.odb``), and the top's
+floorplan case reads ``build/mce_top/3_1_gpl.odb``, so both flows must have run that far. The lockup latch rule
+is tested on made-up chains, because no top chain is built yet.
