@@ -1474,7 +1474,7 @@ module mce_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.888;
-    if (!$value$plusargs("shift_cycles=%d", shift_cycles)) shift_cycles = 1600;
+    if (!$value$plusargs("shift_cycles=%d", shift_cycles)) shift_cycles = 2000;
     random_state = 32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B);
     if (random_state == 0) random_state = 1;
     shift_run = test_name == "shift";
