@@ -964,8 +964,11 @@ module mce_tb;
   endtask
 
   task automatic run_back_to_back();
-    // Tiles cannot be chosen, so bursts from an idle engine are sent and
-    // every pair of consecutive headers that one tile served is examined.
+    // Tiles cannot be chosen. Bursts of one- and two-copy headers from an idle
+    // engine stack headers on the tiles that the allocator prefers, and every
+    // pair of consecutive headers that one tile served is examined afterwards:
+    // the link may not idle once the second header was due. At least one pair
+    // must have had its row partner idle, or the case did not arise.
     ready_mode = READY_HIGH;
     load_map(MAP_UNIFORM, 1);
     latency_minimum = 1000;
