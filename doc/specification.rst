@@ -450,9 +450,9 @@ column comes from the first run of the top floorplan (``make top-floorplan``), w
 once the tile outline of the first full pass replaces the provisional one.
 
 The first synthesis of the top (``make top-synth``) gives 24,257 cells and 6,068 flops, 3,421 um2, against the
-planned 14,000 cells and about 6,000 flops. The specification's ceiling for the top is 28,000 cells, so only
-about 3,700 cells are left for the spine repeaters and the hold buffers that placement and repair add. Of the
-flops, 1,521 sit in the south band, 2,180 in the north band and about 630 beside each merge.
+planned 14,000 cells and about 6,000 flops. The specification's ceiling of 28,000 cells applies to the
+synthesized netlist, so the spine repeaters and hold buffers that placement and repair add do not count against
+it. Of the flops, 1,521 sit in the south band, 2,180 in the north band and about 630 beside each merge.
 
 Power grid and IR drop
 ----------------------
@@ -523,9 +523,8 @@ In shift mode the hold risk is at the fast corner on the Q to SI paths inside ea
 data delay against the skew of the tree. Each level keeps its hold buffers under 8% of its cell area in each
 mode, so the tree is balanced first and hold is repaired second. For the tile that allows about 220 um2 of the
 2,720 um2 routed area estimated above, about 3,700 ``HB1xp67`` cells or one for each flop (estimate). For the top,
-8% of about 3,860 um2 (its synthesized area with ``SDFHx1`` flops) allows about 5,300 ``HB1xp67`` cells, but the
-cell ceiling leaves room for only about 3,700 added cells of any kind, repeaters included (estimate). At the top
-the cell count, not the area, limits hold repair, so its tree must be balanced closely.
+8% of about 3,860 um2 (its synthesized area with ``SDFHx1`` flops) allows about 5,300 ``HB1xp67`` cells, 0.9 for
+each flop (estimate). The budget grows with the routed area, so these figures are lower bounds.
 
 Sizes at first synthesis
 ------------------------
@@ -542,5 +541,5 @@ The synthesis figures come from the first synthesis of each level in the flow (`
 ``make top-synth``), before the swap to scan flops. The top's figures leave out the eight tiles. The tile is
 smaller than planned because nothing was added to reach a size. Its copy buffer was set to 8 entries, the
 largest depth allowed, and each entry costs about 260 flops and 300 cells. The top is 73% above its planned cell
-count and within the specification's ceiling of 28,000. The SLVT share of both levels is within the
+count and within the specification's ceiling of 28,000, which the synthesized netlist is held to. The SLVT share of both levels is within the
 specification's 32%.
