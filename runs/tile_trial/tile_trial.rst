@@ -68,7 +68,9 @@ The platform's pitches with M6 doubled (M5 5.4 um, M6 10.8 um) gave an estimated
 VDD at 37 mW, most of it along the M1 and M2 rails between M5 straps at the offset decoder. Halving both pitches
 (M5 2.7 um, M6 5.4 um) gave 12.5 mV (1.8%) in the same analysis, with average drop 0.7 mV. The final run,
 whose pins moved clear of the straps, read 17.2 mV (2.5%) at the decoder, so the worst figure follows the local
-power density of each placement. M5 and M6 carry 10%
+power density of each placement. The estimate itself is unsteady: in one session on the final 3_place.odb,
+analyze_power_grid read 17.2 mV on the grid as built and 8.4 mV after pdngen rebuilt an identical grid (same
+wires and vias by count), so the worst drop is known only to lie between 1.2% and 2.5%. M5 and M6 carry 10%
 and 2% of the signal demand, so the denser straps cost little routing. The estimate uses 25% input activity and
 analyze_power_grid fed at the M6 straps, not the sign-off workload.
 
