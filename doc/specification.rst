@@ -170,7 +170,7 @@ run of the testbench (``+test=workload``) measures both figures and gives 4,000 
 
 The allocator gives a header to the lowest-numbered tile with credit, so the spread is not even. In sustained
 traffic at two copies per header the four west tiles take one header every 2 cycles each and run at their full
-rate, and an east tile takes a header only when the west tile of its row has no credit. Throughput does not
+rate, and an east tile takes a header only when the west tiles lack the credit for it. Throughput does not
 depend on the spread. Note that the functional power workload then loads the west column at one copy per cycle
 and leaves the east column nearly idle, so the tile's power and IR drop are those of a tile at its full rate.
 
