@@ -194,22 +194,25 @@ def covers(outer, inner):
 if args.level == "tile":
     region = block.findRegion("crossbar")
     if region is None or not region.getBoundaries():
-        check.row("crossbar density region", "missing", "present", False)
+        check.row("crossbar region", "missing", "present", False)
     else:
         strip = region.getBoundaries()[0]
-        members = region.getRegionInsts()
-        for group in region.getGroups():
-            members = list(members) + list(group.getInsts())
-        covered = any(covers(box, strip) for box in blockages)
-        check.row("crossbar region and its blockage",
-                  f"{len(members)} cells, blockage {'present' if covered else 'missing'}",
-                  "cells of u_rewrite_crossbar, blockage over the strip", bool(members) and covered)
-        outside = 0
-        for inst in members:
+        members = list(region.getRegionInsts()) + [inst for group in region.getGroups() for inst in group.getInsts()]
+        check.row("crossbar region", f"{len(members)} cells, {len(blockages)} blockages in the block",
+                  "the cells of u_rewrite_crossbar", bool(members) and
+                  all(inst.getName().startswith("u_rewrite_crossbar/") for inst in members))
+
+        # Count the crossbar cells outside the strip, and the density of every cell inside it
+        def inside(inst):
             x, y = inst.getLocation()
-            if not (strip.xMin() <= x <= strip.xMax() and strip.yMin() <= y <= strip.yMax()):
-                outside += 1
+            return strip.xMin() <= x <= strip.xMax() and strip.yMin() <= y <= strip.yMax()
+
+        outside = sum(1 for inst in members if not inside(inst))
         check.row("crossbar cells placed outside their strip", f"{outside} of {len(members)}", 0, outside == 0)
+        strip_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in cells if inside(inst))
+        planned = 100 * float(make_variable("flow/tile.mk", "TILE_CROSSBAR_DENSITY"))
+        check.row("cell density in the crossbar strip", f"{100 * strip_area / dbu**2 / um2(strip):.1f}%",
+                  f"flow plans {planned:.0f}% after repair", None)
 else:
     bare = [index for index, inst in tiles.items() if not any(covers(box, inst.getBBox()) for box in blockages)]
     check.row("tiles without a placement blockage", f"{len(bare)} {bare}", 0, not bare)

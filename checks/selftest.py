@@ -30,7 +30,8 @@ flat = CASES / "flat_bad"
 cases = [
     ("floorplan", [[*OPENROAD_PYTHON, CASES / "plant_floorplan_faults.py", args.tile_database, planted],
                    [*OPENROAD_PYTHON, "checks/floorplan.py", "tile", planted, "--stage", "placed"]],
-     [r"outline height / width", r"pins off their layers", r"ingress pins \(\d+\) not in the southern half", r"chain 2"],
+     [r"outline height / width", r"pins off their layers", r"ingress pins \(\d+\) not in the southern half",
+      r"crossbar cells placed outside their strip", r"chain 2"],
      [r"pins off the spine \(west\) edge"]),
     ("floorplan_top", [[*OPENROAD_PYTHON, CASES / "plant_top_faults.py", args.top_database, planted_top],
                        [*OPENROAD_PYTHON, "checks/floorplan.py", "top", planted_top, "--stage", "gpl"]],

@@ -57,9 +57,11 @@ top pins                        parser links on the south edge, queue-manager li
 macros                          none in the tile. At the top, the eight tiles fixed, each with its pins
                                 facing the spine (the orientation follows from the tile's pin edge), in
                                 two columns with channels of at most 12 um
-keep-outs                       tile: the crossbar region with its blockage, and its cells inside the
-                                strip. Top: a blockage over every tile, no cell on a tile once placed,
-                                and the register regions of the bands and merges
+keep-outs                       tile: the crossbar region holding the cells of ``u_rewrite_crossbar``,
+                                all of them placed inside its strip, and the strip's cell density
+                                reported against the flow's plan. Top: a blockage over every tile, no
+                                cell on a tile once placed, and the register regions of the bands and
+                                merges
 routing layers                  the flow's ``set_routing_layers`` up to M6 (tile) or M7 (top), and the
                                 supply grid on M5 and M6 (tile) or M8 and M9 (top)
 scan                            every flop a scan flop with SE from ``scan_en``, 4 chains in the tile and
@@ -146,8 +148,9 @@ the planted rows to fail:
 =========== ======================================================= =============================================
 Check       Bad input                                               Rows that must fail
 =========== ======================================================= =============================================
-floorplan   the placed tile with an outline of 1:1.3, one ingress   outline, pin layers, ingress half, chain 2
-            pin in the north, one pin on M3 and chain 2 cut
+floorplan   the placed tile with an outline of 1:1.3, one ingress   outline, pin layers, ingress half, crossbar
+            pin in the north, one pin on M3, one crossbar cell      strip, chain 2
+            moved west and chain 2 cut
             (``plant_floorplan_faults.py``)
 floorplan   the top after global placement with tile E0 turned     E0's pins, the channel above W0
 (top)       away from the spine and tiles W1 to W3 moved 15 um

@@ -37,10 +37,16 @@ for bpin in copy.getBPins():
     odb.dbBox_create(moved, tech.findLayer("M3"), box.xMin(), box.yMin(), box.xMax(), box.yMax())
     moved.setPlacementStatus("FIRM")
 
+# Move one crossbar cell out of its strip
+region = block.findRegion("crossbar")
+crossbar = next(inst for group in region.getGroups() for inst in group.getInsts())
+crossbar.setLocation(block.getCoreArea().xMin(), crossbar.getLocation()[1])
+
 # Cut scan chain 2 at its tenth flop
 chain = trace(block, 2)
 flop = block.findInst([name for kind, name in chain.elements if kind == "flop"][9])
 flop.findITerm("SI").disconnect()
-print(f"plant_floorplan_faults: outline 1:1.3, in_header[0] north, out_copy[0] on M3, SI of {flop.getName()} open")
+print(f"plant_floorplan_faults: outline 1:1.3, in_header[0] north, out_copy[0] on M3, {crossbar.getName()} "
+      f"moved west, SI of {flop.getName()} open")
 
 odb.write_db(db, target)
