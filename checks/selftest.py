@@ -5,7 +5,6 @@ import os
 import re
 import subprocess
 import sys
-from pathlib import Path
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from common import BUILD, ROOT, Check
@@ -45,6 +44,9 @@ cases = [
      [r"chain 2: 3 flops"], [r"chain 0: 3 flops", r"chain 1: 3 flops", r"chain 3: 3 flops"]),
     ("clock_tree", [["python3", "checks/clock_tree.py", "tile", "--database", args.tile_database, "--out", work / "clock"]],
      [r"clock buffers and inverters on clock nets"], []),
+    ("clock_tree_top", [["python3", "checks/clock_tree.py", "top", "--tile-run", flat / "tile", "--top-run", flat / "top",
+                         "--sdc", flat / "mce_top_func.sdc", "--out", work / "clock_top"]],
+     [r"SS u_tile_0 arrival", r"FF u_tile_0 arrival"], []),
     ("flat_timing", [["python3", "checks/flat_timing.py", "--tile-run", flat / "tile", "--top-run", flat / "top",
                       "--constraints", f"{flat}/mce_top_{{mode}}.sdc", "--modes", "func", "--out", work / "flat"]],
      [r"func SS worst setup slack", r"func FF worst setup slack"], [r"func SS drivers without parasitics"]),

@@ -162,6 +162,8 @@ reset_sim   a tile whose ``out_valid`` register has no reset        unknown cont
 scan_shift  a tile netlist whose chain 2 has a flop with SE tied    chain 2 (chains 0, 1 and 3 must pass)
             low
 clock_tree  the placed tile, before its clock tree                  clock buffers on clock nets
+clock_tree  the same tile with four clock buffers, in the top       arrival at u_tile_0's port registers against
+(top)                                                               the top's, at both corners
 flat_timing two small netlists with a 20 ps clock                   worst setup slack at both corners
 =========== ======================================================= =============================================
 

@@ -1,9 +1,17 @@
-// Two-register tile for the flat timing check
+// Two-register tile behind four clock buffers, for the flat timing and clock checks
 module mce_tile (clk, in_valid, out_valid);
   input clk;
   input in_valid;
   output out_valid;
   wire held;
-  DFFHQNx1_ASAP7_75t_R u_input (.CLK(clk), .D(in_valid), .QN(held));
-  DFFHQNx1_ASAP7_75t_R u_output (.CLK(clk), .D(held), .QN(out_valid));
+  wire clock_1;
+  wire clock_2;
+  wire clock_3;
+  wire clock_late;
+  BUFx2_ASAP7_75t_R u_clock_0 (.A(clk), .Y(clock_1));
+  BUFx2_ASAP7_75t_R u_clock_1 (.A(clock_1), .Y(clock_2));
+  BUFx2_ASAP7_75t_R u_clock_2 (.A(clock_2), .Y(clock_3));
+  BUFx2_ASAP7_75t_R u_clock_3 (.A(clock_3), .Y(clock_late));
+  DFFHQNx1_ASAP7_75t_R u_input (.CLK(clock_late), .D(in_valid), .QN(held));
+  DFFHQNx1_ASAP7_75t_R u_output (.CLK(clock_late), .D(held), .QN(out_valid));
 endmodule

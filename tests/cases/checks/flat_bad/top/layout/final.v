@@ -1,4 +1,4 @@
-// Top around one two-register tile for the flat timing check
+// Top around one two-register tile, for the flat timing and clock checks
 module mce_top (clk_core, pl0_valid, qm0_valid);
   input clk_core;
   input pl0_valid;
