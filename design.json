@@ -94,7 +94,9 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/mce_model.py",
-  "macros": [],
+  "macros": [
+    "mce_tile"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "Makefile",

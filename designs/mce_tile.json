@@ -26,6 +26,7 @@
     "top": "mce_tb",
     "files": [
       "rtl/lib/mce_clock_mux.sv",
+      "rtl/lib/mce_reset_flop.sv",
       "rtl/lib/mce_sync.sv",
       "rtl/top/mce_clock_reset.sv",
       "rtl/top/mce_ingress_buffer.sv",
@@ -51,7 +52,18 @@
     "seconds": 40,
     "instance": "dut.u_tile_0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=directed",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=maps",
+      "+test=back_to_back",
+      "+test=registers",
+      "+test=core_resets",
+      "+test=register_resets",
+      "+test=fairness",
+      "+test=shift"
     ]
   },
   "spec": "doc/specification.rst",

@@ -75,3 +75,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# Merge-owned copy fields
+[[allow]]
+what = "constant_output"
+names = ["out_copy[23:16]", "out_copy[11:9]"]
+reason = "the queue identifier and tile number are written by the copy merge in the top, so the tile drives them at zero"

@@ -221,6 +221,11 @@ module mce_copy_scheduler
   logic                    buffer_read;
   logic                    output_load;
 
+  // Mask merge-owned fields
+  // The queue and tile fields are written by the merge, so no register here holds them.
+  localparam logic [COPY_BITS-1:0] MERGE_FIELDS = (COPY_BITS'(8'hff) << DESC_QUEUE_LSB) | (COPY_BITS'(3'h7) << DESC_TILE_LSB);
+  localparam logic [COPY_BITS-1:0] TILE_FIELDS = ~MERGE_FIELDS;
+
   // Steer copy to output or buffer
   assign buffer_empty = buffer_count == '0;
   assign output_free = !out_valid || out_grant;
@@ -242,7 +247,7 @@ module mce_copy_scheduler
     );
 
     always_ff @(posedge entry_clk) begin
-      entry <= copy;
+      entry <= copy & TILE_FIELDS;
     end
 
     assign buffer[e*COPY_BITS +: COPY_BITS] = entry;
@@ -280,7 +285,7 @@ module mce_copy_scheduler
   );
 
   always_ff @(posedge output_clk) begin
-    out_copy <= buffer_empty ? copy : buffer[read_pointer*COPY_BITS +: COPY_BITS];
+    out_copy <= (buffer_empty ? copy : buffer[read_pointer*COPY_BITS +: COPY_BITS]) & TILE_FIELDS;
   end
 
   always_ff @(posedge clk) begin
