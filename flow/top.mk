@@ -47,7 +47,7 @@ top_run = mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports && $(1) > $(TOP_BUILD)
 TOP_OPENROAD := openroad -no_init -no_splash -exit -threads 6
 TOP_PYTHON_OPENROAD := openroad -python -no_splash -exit -threads 6
 
-.PHONY: top-force top-synth top-floorplan top-place top-bumps top-stub
+.PHONY: top-force top-synth top-floorplan top-place top-bumps top-stub top-picture
 
 # Provisional tile views
 $(TOP_BUILD)/tile_stub/mce_tile_stub.lef $(TOP_BUILD)/tile_stub/mce_tile_stub_slow.lib $(TOP_BUILD)/tile_stub/mce_tile_stub_fast.lib &: \
@@ -94,9 +94,18 @@ $(TOP_BUILD)/3_2_place.stamp: $(TOP_BUILD)/3_1_gpl.odb $(TOP_SCRIPTS)/place.tcl 
 	@$(STAMP) $@ $(filter-out top-force,$^)
 $(TOP_BUILD)/3_2_place.odb: $(TOP_BUILD)/3_2_place.stamp
 	@$(call top_run,$(TOP_OPENROAD) $(TOP_SCRIPTS)/place.tcl,3_2_place)
-top-place: $(TOP_BUILD)/3_2_place.odb
+
+# Placed timing and congestion reports
+$(TOP_BUILD)/3_2_place.def: $(TOP_BUILD)/3_2_place.odb $(TOP_SCRIPTS)/report.tcl $(TOP_SCRIPTS)/timing.tcl
+	@$(call top_run,$(TOP_OPENROAD) $(TOP_SCRIPTS)/report.tcl,3_3_report)
+top-place: $(TOP_BUILD)/3_2_place.odb $(TOP_BUILD)/3_2_place.def
 
 # Bump sources for the IR-drop check
 $(TOP_BUILD)/bumps.toml: $(TOP_BUILD)/2_2_pdn.odb $(TOP_SCRIPTS)/bumps.py
 	@$(call top_run,$(TOP_PYTHON_OPENROAD) $(TOP_SCRIPTS)/bumps.py,bumps)
 top-bumps: $(TOP_BUILD)/bumps.toml
+
+# Layout picture of the placed top
+$(TOP_BUILD)/3_2_place.png: $(TOP_BUILD)/3_2_place.def $(TOP_SCRIPTS)/picture.py
+	@$(call top_run,$(PYTHON_EXE) $(TOP_SCRIPTS)/picture.py $(TOP_BUILD) $@ $(TOP_TECH_LEF) $(TOP_CELL_LEFS) $(TOP_TILE_LEF),picture)
+top-picture: $(TOP_BUILD)/3_2_place.png

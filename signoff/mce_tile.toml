@@ -79,5 +79,5 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 # Merge-owned copy fields
 [[allow]]
 what = "constant_output"
-names = ["out_copy[23:16]", "out_copy[11:9]"]
+names = ["out_copy[23]", "out_copy[22]", "out_copy[21]", "out_copy[20]", "out_copy[19]", "out_copy[18]", "out_copy[17]", "out_copy[16]", "out_copy[11]", "out_copy[10]", "out_copy[9]"]
 reason = "the queue identifier and tile number are written by the copy merge in the top, so the tile drives them at zero"
