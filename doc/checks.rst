@@ -145,27 +145,27 @@ Self-test
 ``selftest.py`` runs every check on a bad input and expects the check to end with ``FAIL`` (exit 1, not 2) and
 the planted rows to fail:
 
-=========== ======================================================= =============================================
-Check       Bad input                                               Rows that must fail
-=========== ======================================================= =============================================
-floorplan   the placed tile with an outline of 1:1.3, one ingress   outline, pin layers, ingress half, crossbar
-            pin in the north, one pin on M3, one crossbar cell      strip, chain 2
-            moved west and chain 2 cut
-            (``plant_floorplan_faults.py``)
-floorplan   the top after global placement with tile E0 turned     E0's pins, the channel above W0
-(top)       away from the spine and tiles W1 to W3 moved 15 um
-            north (``plant_top_faults.py``)
-chains      a chain from the top into a group 1 tile and back,      both crossings found; none with the latches
-            without and with its lockup latches
-vt_share    a netlist of 80% SLVT cells with two ``hold`` buffers   SLVT share, hold buffers
-reset_sim   a tile whose ``out_valid`` register has no reset        unknown control outputs after reset
-scan_shift  a tile netlist whose chain 2 has a flop with SE tied    chain 2 (chains 0, 1 and 3 must pass)
-            low
-clock_tree  the placed tile, before its clock tree                  clock buffers on clock nets
-clock_tree  the same tile with four clock buffers, in the top       arrival at u_tile_0's port registers against
-(top)                                                               the top's, at both corners
-flat_timing two small netlists with a 20 ps clock                   worst setup slack at both corners
-=========== ======================================================= =============================================
+=========== ========================================================= ===================================
+Check       Bad input                                                 Rows that must fail
+=========== ========================================================= ===================================
+floorplan   the placed tile with an outline of 1:1.3, one ingress pin outline, pin layers, ingress half,
+            in the north, one pin on M3, one crossbar cell moved      crossbar strip, chain 2
+            west and chain 2 cut (``plant_floorplan_faults.py``)
+floorplan   the top after global placement with tile E0 turned away   E0's pins, the channel above W0
+            from the spine and tiles W1 to W3 moved 15 um north
+            (``plant_top_faults.py``)
+chains      a chain from the top into a group 1 tile and back,        both crossings found, none with
+            without and with its lockup latches                       the latches
+vt_share    a netlist of 80% SLVT cells with two ``hold`` buffers     SLVT share, hold buffers
+reset_sim   a tile whose ``out_valid`` register has no reset          unknown control outputs after reset
+scan_shift  a tile netlist whose chain 2 has a flop with SE tied low  chain 2 (chains 0, 1 and 3 must
+                                                                      pass)
+clock_tree  the placed tile, before its clock tree                    clock buffers on clock nets
+clock_tree  the flat timing case, whose tile registers sit behind     arrival at u_tile_0's port
+            four clock buffers                                        registers against the top's, at
+                                                                      both corners
+flat_timing two small netlists with a 20 ps clock                     worst setup slack at both corners
+=========== ========================================================= ===================================
 
 The tile's floorplan and clock cases read its placed database (``build/mce_tile/3_place.odb``), and the top's
 floorplan case reads ``build/mce_top/3_1_gpl.odb``, so both flows must have run that far. The lockup latch rule
