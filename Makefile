@@ -1,0 +1,38 @@
+# cambrai-MCE build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+SIGNOFF_JOBS ?= 6
+
+include flow/tile.mk
+include flow/top.mk
+include checks/checks.mk
+
+.PHONY: help ci ci-model ci-signoff-tile ci-signoff-top ci-flow ci-early-tile ci-early-top
+
+help:
+	@echo "make ci           checks of every landing (model, bench, mutants, tile placement, early sign-off)"
+	@echo "make tile-place   tile through detailed placement; tile-abstract writes its views"
+	@echo "make top-place    top through detailed placement, with the tile's views"
+	@echo "make check-...    the project's own checks (see doc/checks.rst)"
+
+# Checks of every landing
+ci: ci-model ci-signoff-tile ci-signoff-top ci-flow ci-early-tile ci-early-top
+
+ci-model:
+	python3 model/test_mce_model.py
+
+ci-signoff-tile:
+	signoff run signoff/mce_tile.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-tile
+
+ci-signoff-top:
+	signoff run signoff/mce_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-top
+
+# Tile through global placement, held to the floorplan and scan targets
+ci-flow: tile-gpl check-floorplan-tile
+
+ci-early-tile: tile-gpl
+	signoff run signoff/mce_tile.toml --early build/mce_tile/3_gpl.odb -j $(SIGNOFF_JOBS) --out build/signoff/ci-tile-early
+
+ci-early-top: top-synth
+	signoff run signoff/mce_top.toml --early build/mce_top/1_synth.v -j $(SIGNOFF_JOBS) --out build/signoff/ci-top-early
