@@ -4,9 +4,10 @@ Design review
 The plan of the engine was checked by working concrete cases through it: area and pin counts against the
 floorplan, timing budgets across the tile edge and the corners, the clock, scan and power plans, and the
 design's own hazards. Each row below is a fault that such a case showed, with the change that the specification
-or the Interface document now carries. Testbench runs are named by their plusargs. Every testbench run named
-below passed in the bench check of ``signoff run signoff/mce_top.toml --only design,bench``. A run marked "not yet
-run" or "not yet built" is the intended cover and has not been made.
+or the Interface document now carries. Testbench runs are named by their plusargs. In the bench check of
+``signoff run signoff/mce_top.toml --only design,bench`` every testbench run named below passed except
+``+test=back_to_back``, which is a listed miss (R2). A run marked "not yet run" or "not yet built" is the intended
+cover and has not been made.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +31,8 @@ run" or "not yet built" is the intended cover and has not been made.
        either copy 1 was corrupted or a bubble cut the tile to 2 copies in 3 cycles.
      - moderate
      - The field extractor holds two headers.
-     - ``+test=back_to_back``
+     - ``+test=back_to_back``, which fails at present. With headers spread round all eight tiles (R19), the run
+       no longer finds two headers back to back on one tile with its row partner idle
    * - R3
      - All eight tiles share one netlist with no index input, so every tile wrote the same tile number.
      - moderate
@@ -137,10 +139,9 @@ run" or "not yet built" is the intended cover and has not been made.
        simulation counts the extra stage (Specification, Scan).
      - scan shift simulation of the final netlists (not yet built)
    * - R19
-     - The allocator gives each header to the lowest-numbered tile with credit. In sustained traffic at two copies
-       per header the four west tiles run at one copy per cycle and the east tiles stay nearly idle, so the
-       even spread of 0.5 copies per tile that the plan assumed does not occur.
+     - An allocator that always chose the lowest-numbered tile with credit put the sustained workload on the four
+       west tiles at one copy per cycle and left the east tiles idle, so the even spread that the throughput
+       derivation and the functional power workload assume did not occur.
      - minor
-     - None. Throughput is set by the links and holds. A west tile at its full rate is the heavier load, so the
-       tile's power and IR drop are judged on the worse case.
+     - The search for a tile starts after the last tile granted, so headers go round all eight tiles.
      - ``+test=workload`` (4,000 copies and 2,000 headers per 1,000 cycles)

@@ -45,7 +45,7 @@ logic on the way is a 2:1 link select placed beside each tile, so no feed regist
 and a tile.
 
 When both links hold a header and only one tile has credit, the link that is refused keeps priority until it is
-granted. Priority that alternated in every cycle would let a ready pattern that frees one credit every second
+granted. The search for tiles starts after the last tile granted, so headers go round all eight tiles. Priority that alternated in every cycle would let a ready pattern that frees one credit every second
 cycle grant the same link every time, so it changes only on a refused grant.
 
 After reset the top holds ``TILE_CREDITS`` credits for each tile (``mce_pkg``, 3). A credit is spent for each header
@@ -163,16 +163,15 @@ Throughput
 
 Link k carries the copies of tile k and tile 4+k only. At two copies per header, two headers per cycle give four
 copies per cycle, exactly one on each link, so the links set the throughput. A tile can make one copy per cycle,
-so one tile of a row can fill its link, and spread evenly each tile would make 0.5 copies per cycle and take one
-header every 4 cycles. With every link ready, the engine carries 4 copies and 2 headers per cycle. The workload
+so one tile of a row could fill its link. Spread evenly, each tile makes 0.5 copies per cycle and takes one
+header every 4 cycles, half its capacity. With every link ready, the engine carries 4 copies and 2 headers per cycle. The workload
 run of the testbench (``+test=workload``) measures both figures and gives 4,000 copies and 2,000 headers per
 1,000 cycles in the same bench check.
 
-The allocator gives a header to the lowest-numbered tile with credit, so the spread is not even. In sustained
-traffic at two copies per header the four west tiles take one header every 2 cycles each and run at their full
-rate, and an east tile takes a header only when the west tiles lack the credit for it. Throughput does not
-depend on the spread. Note that the functional power workload then loads the west column at one copy per cycle
-and leaves the east column nearly idle, so the tile's power and IR drop are those of a tile at its full rate.
+The allocator searches for tiles with credit round the eight tiles, starting after the last tile that it
+granted, and gives the first tile found to the link with priority and the second to the other link. Under full
+load the headers are therefore spread over all eight tiles, and every tile stays near half its copy rate. A tile
+whose link is busy fills its copy buffer, stops picking and returns no credit, so the search passes it by.
 
 A tile holds ``TILE_CREDITS`` (3) headers from its input register on: the input register and the two slots. A
 credit returns on the edge of a header's last pick, and the next header on that credit reaches the input register
