@@ -218,7 +218,7 @@ The synthesis column takes 6,068 top flops and 3,884 flops per tile, 37,140 in a
 each level (``make top-synth`` and ``make tile-synth``). It leaves out the 20 scan-only flops of the top (see
 Scan), which belong to group 0. Tiles come in whole units, so with the top in group 0 no assignment does better
 than three tiles in the largest group, 11,652 flops or 31% of all flops. Putting the top alone in group 0 gives
-the same largest group, so the assignment of the plan stands. No two tiles of one group are neighbours in a
+the same largest group, so the assignment in ``mce_pkg`` stands. No two tiles of one group are neighbours in a
 column. The counts are checked again on the final netlists.
 
 Scan
