@@ -81,3 +81,9 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 what = "constant_output"
 names = ["out_copy[23]", "out_copy[22]", "out_copy[21]", "out_copy[20]", "out_copy[19]", "out_copy[18]", "out_copy[17]", "out_copy[16]", "out_copy[11]", "out_copy[10]", "out_copy[9]"]
 reason = "the queue identifier and tile number are written by the copy merge in the top, so the tile drives them at zero"
+
+# Tile alone: back-to-back headers with the row partner idle, grant patterns, resets
+[[extra_bench]]
+top = "mce_tile_tb"
+files = ["tb/mce_tile_tb.sv"]
+plusargs = ["+test=back_to_back", "+test=grant", "+test=directed", "+test=random +seed=2", "+test=random +seed=3", "+test=resets"]

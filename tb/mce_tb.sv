@@ -199,6 +199,7 @@ module mce_tb;
   longint malformed_accepted;
   longint link_transfers [4];
   longint tile_transfers [TILES];
+  longint tile_headers [TILES];
   int same_tile_run [4];
   int same_tile_run_maximum;
   bit run_tracking;
@@ -293,6 +294,7 @@ module mce_tb;
     if (tile % ROWS != link)
       fail($sformatf("link %0d: copy of sideband %04x names tile %0d from another row", link, sideband, tile));
     if (index == 0) begin
+      tile_headers[tile]++;
       rec_tile[sideband] = tile;
       rec_link[sideband] = link;
       rec_first[sideband] = standing_since;
@@ -833,6 +835,7 @@ module mce_tb;
   // Runs
   task automatic run_workload();
     longint tiles_start [TILES];
+    longint headers_by_tile [TILES];
     longint window_start;
     longint window_cycles;
     longint copies_start;
@@ -851,6 +854,7 @@ module mce_tb;
     headers_start = headers_accepted[0] + headers_accepted[1];
     if (!failed) $display("FIGURE workload_window_from_ns %0d", longint'($realtime));
     tiles_start = tile_transfers;
+    headers_by_tile = tile_headers;
     wait_core(int'(window_cycles));
     copies_end = link_transfers[0] + link_transfers[1] + link_transfers[2] + link_transfers[3];
     headers_end = headers_accepted[0] + headers_accepted[1];
@@ -858,8 +862,17 @@ module mce_tb;
     if (!failed) $display("FIGURE copies_per_kcycle %0d", (copies_end - copies_start) * 1000 / (cycle - window_start));
     if (!failed) $display("FIGURE headers_per_kcycle %0d", (headers_end - headers_start) * 1000 / (cycle - window_start));
 
-    for (int t = 0; t < TILES; t++)
-      if (!failed) $display("workload: tile %0d sent %0d copies in the window", t, tile_transfers[t] - tiles_start[t]);
+    // Headers spread over every tile: each within half and one and a half times an even share
+    for (int t = 0; t < TILES; t++) begin
+      longint copies;
+      longint headers;
+      copies = tile_transfers[t] - tiles_start[t];
+      headers = tile_headers[t] - headers_by_tile[t];
+      if (!failed) $display("workload: tile %0d took %0d headers and sent %0d copies in the window", t, headers, copies);
+      if (headers == 0) fail($sformatf("workload: tile %0d took no header in the window", t));
+      if (copies * TILES * 2 < copies_end - copies_start || copies * TILES * 2 > 3 * (copies_end - copies_start))
+        fail($sformatf("workload: tile %0d sent %0d of %0d copies, outside half to one and a half times an even share", t, copies, copies_end - copies_start));
+    end
     stop_sources();
     wait_drained(2000, "workload");
     if (!failed) $display("workload: %0d headers, %0d copies checked", accepted_total, link_transfers[0] + link_transfers[1] + link_transfers[2] + link_transfers[3]);
@@ -964,11 +977,12 @@ module mce_tb;
   endtask
 
   task automatic run_back_to_back();
-    // Tiles cannot be chosen. Bursts of one- and two-copy headers from an idle
-    // engine stack headers on the tiles that the allocator prefers, and every
-    // pair of consecutive headers that one tile served is examined afterwards:
-    // the link may not idle once the second header was due. At least one pair
-    // must have had its row partner idle, or the case did not arise.
+    // The tile choice is free. Bursts of one- and two-copy headers stack
+    // headers on whichever tiles the allocator picks, and every pair of
+    // consecutive headers that one tile served is examined afterwards: the
+    // link may not idle once the second header was due. With rows 1 to 3
+    // held only tiles 0 and 4 have credit, so pairs arise on them whatever
+    // the choice. A tile alone on its link is tested in its own testbench.
     ready_mode = READY_HIGH;
     load_map(MAP_UNIFORM, 1);
     latency_minimum = 1000;
@@ -998,8 +1012,8 @@ module mce_tb;
     wait_drained(4000, "back-to-back drain");
     record_history = 0;
     check_back_to_back();
-    if (!failed) $display("back-to-back: %0d header pairs due on one tile, %0d with the row partner idle", back_to_back_pairs, back_to_back_cases);
-    if (back_to_back_cases == 0) fail("no tile received two headers back to back with its row partner idle");
+    if (!failed) $display("back-to-back: %0d header pairs due on one tile, %0d of them with the row partner idle", back_to_back_pairs, back_to_back_cases);
+    if (back_to_back_pairs == 0) fail("no tile received a header while the one before it still had copies to send");
   endtask
 
   task automatic run_registers();
@@ -1406,6 +1420,7 @@ module mce_tb;
     copies_sent = '{0, 0, 0, 0};
     link_transfers = '{0, 0, 0, 0};
     tile_transfers = '{0, 0, 0, 0, 0, 0, 0, 0};
+    tile_headers = '{0, 0, 0, 0, 0, 0, 0, 0};
     same_tile_run = '{0, 0, 0, 0};
     last_tile = '{-1, -1, -1, -1};
     same_tile_run_maximum = 0;
