@@ -669,6 +669,23 @@ module mce_tile_tb;
       wait_drained(4000, "after a reset");
     end
 
+    // Every register clears on its first reset edge, so one edge must do,
+    // also with a header waiting in the input register behind two full slots
+    for (int i = 0; i < 8; i++) begin
+      int length;
+      length = 1 + i % 2;
+      grant_mode = i < 4 ? GRANT_LOW : GRANT_RANDOM;
+      grant_percent = 50;
+      send(i < 4 ? SET_FULL : SET_RANDOM, 100000, 0, 100);
+      wait_edges(20 + random_below(40));
+      reset_tile(length);
+      if (!failed) $display("resets: short reset of %0d, grant %s, %0d headers lost so far", length, grant_name(grant_mode), headers_lost);
+      grant_mode = GRANT_HIGH;
+      wait_edges(60);
+      source_left = 0;
+      wait_drained(4000, "after a short reset");
+    end
+
     // Reset with nothing in flight, then one header alone
     reset_tile(RESET_EDGES_MINIMUM);
     send(SET_SINGLE, 1, 0, 100);
