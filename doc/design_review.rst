@@ -5,9 +5,10 @@ The plan of the engine was checked by working concrete cases through it: area an
 floorplan, timing budgets across the tile edge and the corners, the clock, scan and power plans, and the
 design's own hazards. Each row below is a fault that such a case showed, with the change that the specification
 or the Interface document now carries. Testbench runs are named by their plusargs. In the bench check of
-``signoff run signoff/mce_top.toml --only design,bench`` every testbench run named below passed except
-``+test=back_to_back``, which is a listed miss (R2). A run marked "not yet run" or "not yet built" is the intended
-cover and has not been made.
+``signoff run signoff/mce_top.toml --only design,bench,coverage,mutants`` every run of the top testbench named
+below passed, and the runs of the tile testbench (``mce_tile_tb``) passed in the coverage and mutant checks of
+``signoff run signoff/mce_tile.toml --only design,bench,coverage,mutants``. A run marked "not yet run" or "not yet
+built" is the intended cover and has not been made.
 
 .. list-table::
    :header-rows: 1
@@ -31,8 +32,11 @@ cover and has not been made.
        either copy 1 was corrupted or a bubble cut the tile to 2 copies in 3 cycles.
      - moderate
      - The field extractor holds two headers.
-     - ``+test=back_to_back``, which fails at present. With headers spread round all eight tiles (R19), the run
-       no longer finds two headers back to back on one tile with its row partner idle
+     - ``+test=back_to_back`` of the tile testbench: bursts of three one-copy headers and of two-copy headers
+       into an idle tile with ``out_grant`` held high leave on consecutive cycles, two-copy headers sent as fast
+       as credits allow give one copy per cycle (2,000 copies in 2,000 cycles), and a due copy stands at every
+       edge. ``+test=back_to_back`` of the top testbench checks that no link idles between two headers of one
+       tile once the second is due. The tile testbench runs in the coverage and mutant checks only
    * - R3
      - All eight tiles share one netlist with no index input, so every tile wrote the same tile number.
      - moderate
@@ -144,4 +148,6 @@ cover and has not been made.
        derivation and the functional power workload assume did not occur.
      - minor
      - The search for a tile starts after the last tile granted, so headers go round all eight tiles.
-     - ``+test=workload`` (4,000 copies and 2,000 headers per 1,000 cycles)
+     - ``+test=workload``: 4,000 copies and 2,000 headers per 1,000 cycles, and every tile takes headers and
+       sends between half and one and a half times an even share of the copies (500 headers and 1,000 copies
+       each in the 2,000-cycle window)
