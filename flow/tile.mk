@@ -5,8 +5,8 @@ include flow/common/platform.mk
 TILE := build/mce_tile
 TILE_SCRIPTS := flow/tile
 TILE_LOGS := $(TILE)/logs
-TILE_OPENROAD := openroad -no_init -no_splash -exit -threads 6
-TILE_PYTHON := openroad -python -no_splash -exit -threads 6
+TILE_OPENROAD := openroad -no_init -no_splash -exit -threads 8
+TILE_PYTHON := openroad -python -no_splash -exit -threads 8
 
 # Run one stage with its log, showing the log's end on a failure
 tile_run = mkdir -p $(TILE_LOGS) && $(1) > $(TILE_LOGS)/$(2).log 2>&1 || { tail -30 $(TILE_LOGS)/$(2).log; exit 1; }
@@ -24,7 +24,7 @@ export TILE_BUILD := $(TILE)
 export TILE_LEFS TILE_SLOW_LIBS TILE_TYPICAL_LIBS TILE_FAST_LIBS
 export ASAP7_PLATFORM
 
-.PHONY: tile-force tile-synth tile-floorplan tile-gpl tile-place tile-abstract
+.PHONY: tile-force tile-synth tile-floorplan tile-gpl tile-place tile-cts tile-grt tile-route tile-final tile-abstract
 
 # 1 synthesis
 TILE_RTL := rtl/mce_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/tile/*.sv))
@@ -45,9 +45,9 @@ tile-synth: $(TILE)/1_synth.v
 
 # 2 floorplan, pins and the crossbar's density strip
 export TILE_UTILIZATION := 0.54
-export TILE_TREE_GROWTH := 0.12
+export TILE_TREE_GROWTH := 0.085
 export TILE_CROSSBAR_DENSITY := 0.45
-export TILE_PDN_M5_PITCH := 2.7
+export TILE_PDN_M5_PITCH := 1.62
 export TILE_PDN_M6_WIDTH := 0.288
 export TILE_PDN_M6_SPACING := 0.096
 export TILE_PDN_M6_PITCH := 5.4
@@ -106,18 +106,81 @@ $(TILE)/3_place.odb: $(TILE)/3_place.stamp $(TILE_SLOW_LIBS)
 	@grep -hE '^place:|^picture:|^Total  |^(worst slack|tns)' $(TILE_LOGS)/3_place.log $(TILE_LOGS)/3_place_congestion.log $(TILE_LOGS)/3_place_picture.log
 tile-place: $(TILE)/3_place.odb
 
-# Abstract: LEF and one Liberty view per corner, timed from the constraints without driving cells
-TILE_ABSTRACT_SDC := $(TILE)/abstract_sdc/$(notdir $(TILE_SDC))
-$(TILE_ABSTRACT_SDC): $(TILE_SDC_FILES)
-	@mkdir -p $(@D)
-	for file in $(TILE_SDC_FILES); do sed '/set_driving_cell/d' $$file > $(@D)/$$(basename $$file); done
+# Sessions with the slow and fast corners loaded
+TILE_MODES := func shift capture
+TILE_MODE_SDCS := $(addprefix constraints/mce_tile_,$(addsuffix .sdc,$(TILE_MODES))) constraints/mce_tile_boundary.sdc
+TILE_CORNER_SCRIPTS := $(TILE_SCRIPTS)/corners.tcl $(TILE_SCRIPTS)/measure.tcl
+tile_open_corners = env OPEN_DB=$(1) $(TILE_OPENROAD)
+tile_check = env TILE_MODE=$(2) TILE_STAGE=$(3) TILE_PARASITICS=$(4) $(call tile_open_corners,$(1)) $(TILE_SCRIPTS)/check.tcl
 
-tile_abstract = env OPEN_LIBS="$(2)" OPEN_DB=$(TILE)/3_place.odb TILE_CORNER=$(1) TILE_ABSTRACT_SDC=$(TILE_ABSTRACT_SDC) \
-  $(TILE_OPENROAD) $(TILE_SCRIPTS)/abstract.tcl
-$(TILE)/mce_tile_slow.lib $(TILE)/mce_tile.lef &: $(TILE)/3_place.odb $(TILE_ABSTRACT_SDC) $(TILE_SCRIPTS)/abstract.tcl $(TILE_SLOW_LIBS)
-	@$(call tile_run,$(call tile_abstract,slow,$(TILE_SLOW_LIBS)),abstract_slow)
-$(TILE)/mce_tile_typical.lib: $(TILE)/3_place.odb $(TILE_ABSTRACT_SDC) $(TILE_SCRIPTS)/abstract.tcl $(TILE_TYPICAL_LIBS)
-	@$(call tile_run,$(call tile_abstract,typical,$(TILE_TYPICAL_LIBS)),abstract_typical)
-$(TILE)/mce_tile_fast.lib: $(TILE)/3_place.odb $(TILE_ABSTRACT_SDC) $(TILE_SCRIPTS)/abstract.tcl $(TILE_FAST_LIBS)
-	@$(call tile_run,$(call tile_abstract,fast,$(TILE_FAST_LIBS)),abstract_fast)
-tile-abstract: $(TILE)/mce_tile.lef $(TILE)/mce_tile_slow.lib $(TILE)/mce_tile_typical.lib $(TILE)/mce_tile_fast.lib
+# Timing reports (check.tcl) and pictures are left out of the stamps, since they change no database
+
+# 4 clock tree, then repair: setup and hold in the functional mode, hold in shift and capture
+export TILE_SETUP_MARGIN := 5
+export TILE_HOLD_MARGIN := 12
+tile_hold = env TILE_MODE=$(1) TILE_OUT_DB=$(3) $(call tile_open_corners,$(2)) $(TILE_SCRIPTS)/hold.tcl
+$(TILE)/4_cts.stamp: $(TILE)/3_place.odb $(TILE_MODE_SDCS) $(TILE_CORNER_SCRIPTS) $(TILE_SCRIPTS)/cts.tcl \
+    $(TILE_SCRIPTS)/hold.tcl tile-force
+	@$(STAMP) $@ $(filter-out tile-force,$^) -- $(TILE_SETUP_MARGIN) $(TILE_HOLD_MARGIN)
+$(TILE)/4_cts.odb: $(TILE)/4_cts.stamp $(TILE_SLOW_LIBS) $(TILE_FAST_LIBS)
+	@$(call tile_run,$(call tile_open_corners,$(TILE)/3_place.odb) $(TILE_SCRIPTS)/cts.tcl,4_cts_func)
+	@$(call tile_run,$(call tile_hold,shift,$(TILE)/4_cts_func.odb,$(TILE)/4_cts_shift.odb),4_cts_shift)
+	@$(call tile_run,$(call tile_hold,capture,$(TILE)/4_cts_shift.odb,$@),4_cts_capture)
+	@for mode in $(TILE_MODES); do $(call tile_run,$(call tile_check,$@,$$mode,4_cts,placement),4_cts_check_$$mode); done
+	@grep -hE '^(cts|hold|check):' $(TILE_LOGS)/4_cts_*.log
+tile-cts: $(TILE)/4_cts.odb
+
+# 5 global route with repair on the routes
+export TILE_LAYER_ADJUSTMENTS := M2 0.40 M3 0.30 M4 0.25 M5 0.10 M6 0.10
+$(TILE)/5_grt.stamp: $(TILE)/4_cts.odb $(TILE_MODE_SDCS) $(TILE_CORNER_SCRIPTS) $(TILE_SCRIPTS)/grt.tcl tile-force
+	@$(STAMP) $@ $(filter-out tile-force,$^) -- $(TILE_LAYER_ADJUSTMENTS) $(TILE_SETUP_MARGIN) $(TILE_HOLD_MARGIN)
+$(TILE)/5_grt.odb: $(TILE)/5_grt.stamp
+	@$(call tile_run,$(call tile_open_corners,$(TILE)/4_cts.odb) $(TILE_SCRIPTS)/grt.tcl,5_grt)
+	@$(call tile_run,$(TILE_PYTHON) $(TILE_SCRIPTS)/congestion_map.py $@ $(TILE)/5_grt_congestion.png,5_grt_picture)
+	@grep -h '^congestion_map:' $(TILE_LOGS)/5_grt_picture.log
+	@grep -hE '^(grt|hold):|^Total  |^(worst slack|tns)' $(TILE_LOGS)/5_grt.log
+tile-grt: $(TILE)/5_grt.odb
+
+# 5 detailed route
+$(TILE)/5_drt.stamp: $(TILE)/5_grt.odb $(TILE_SCRIPTS)/drt.tcl tile-force
+	@$(STAMP) $@ $(filter-out tile-force,$^)
+$(TILE)/5_drt.odb: $(TILE)/5_drt.stamp
+	@$(call tile_run,$(TILE_OPENROAD) $(TILE_SCRIPTS)/drt.tcl,5_drt)
+	@grep -hE '^drt:' $(TILE_LOGS)/5_drt.log
+tile-route: $(TILE)/5_drt.odb
+
+# 6 fill, hand-off files, GDS, timing of every mode on the extracted wires, pictures
+$(TILE)/6_final.stamp: $(TILE)/5_drt.odb $(TILE_MODE_SDCS) $(TILE_CORNER_SCRIPTS) $(TILE_SCRIPTS)/final.tcl \
+    $(TILE_SCRIPTS)/gds.py tile-force
+	@$(STAMP) $@ $(filter-out tile-force,$^)
+$(TILE)/6_final.odb: $(TILE)/6_final.stamp $(TILE_TYPICAL_LIBS)
+	@$(call tile_run,$(TILE_OPENROAD) $(TILE_SCRIPTS)/final.tcl,6_final)
+	@$(call tile_run,$(PYTHON_EXE) $(TILE_SCRIPTS)/gds.py $(TILE)/6_final.def $(TILE)/6_final.gds,6_final_gds)
+	@for mode in $(TILE_MODES); do $(call tile_run,$(call tile_check,$@,$$mode,6_final,$(TILE)/6_final.spef),6_final_check_$$mode); done
+	@$(call tile_run,$(TILE_PYTHON) $(TILE_SCRIPTS)/picture.py $(TILE)/6_final.png $@,6_final_picture)
+	@grep -hE '^(final|gds|check|picture):' $(TILE_LOGS)/6_final*.log
+tile-final: $(TILE)/6_final.odb
+
+# Abstract: LEF from the routed tile and one Liberty view per mode and corner, each in a session of its own,
+# timed on the extracted wires from constraints without driving cells
+TILE_ABSTRACT_SDC := $(TILE)/abstract_sdc
+$(TILE_ABSTRACT_SDC)/mce_tile_func.sdc: $(TILE_MODE_SDCS)
+	@mkdir -p $(@D)
+	for file in $(TILE_MODE_SDCS); do sed '/set_driving_cell/d' $$file > $(@D)/$$(basename $$file); done
+
+tile_abstract = env OPEN_LIBS="$(2)" OPEN_DB=$(TILE)/6_final.odb TILE_CORNER=$(1) TILE_MODE=$(3) \
+  TILE_ABSTRACT_SDC=$(TILE_ABSTRACT_SDC) TILE_SPEF=$(TILE)/6_final.spef $(TILE_OPENROAD) $(TILE_SCRIPTS)/abstract.tcl
+tile_view = $(TILE)/mce_tile$(if $(filter func,$(1)),,_$(1))_$(2).lib
+TILE_VIEW_INPUTS := $(TILE)/6_final.odb $(TILE_ABSTRACT_SDC)/mce_tile_func.sdc $(TILE_SCRIPTS)/abstract.tcl
+define tile_view_rules
+$(call tile_view,$(1),slow): $(TILE_VIEW_INPUTS) $(TILE_SLOW_LIBS)
+	@$$(call tile_run,$$(call tile_abstract,slow,$(TILE_SLOW_LIBS),$(1)),abstract_$(1)_slow)
+$(call tile_view,$(1),typical): $(TILE_VIEW_INPUTS) $(TILE_TYPICAL_LIBS)
+	@$$(call tile_run,$$(call tile_abstract,typical,$(TILE_TYPICAL_LIBS),$(1)),abstract_$(1)_typical)
+$(call tile_view,$(1),fast): $(TILE_VIEW_INPUTS) $(TILE_FAST_LIBS)
+	@$$(call tile_run,$$(call tile_abstract,fast,$(TILE_FAST_LIBS),$(1)),abstract_$(1)_fast)
+endef
+$(foreach mode,$(TILE_MODES),$(eval $(call tile_view_rules,$(mode))))
+$(TILE)/mce_tile.lef: $(call tile_view,func,slow)
+TILE_VIEWS := $(foreach mode,$(TILE_MODES),$(foreach corner,slow typical fast,$(call tile_view,$(mode),$(corner))))
+tile-abstract: $(TILE)/mce_tile.lef $(TILE_VIEWS)

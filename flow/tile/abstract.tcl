@@ -1,27 +1,28 @@
-# Tile abstract views, one corner per session
+# Tile abstract views, one mode and corner per session
 
 source flow/common/open.tcl
+set_thread_count 8
 set build $::env(TILE_BUILD)
 set corner $::env(TILE_CORNER)
+set mode $::env(TILE_MODE)
 
-# Time the placed tile from the constraints' copy without drivers
-read_sdc $::env(TILE_ABSTRACT_SDC)
-estimate_parasitics -placement
+# Time the routed tile on its extracted wires, from the mode's constraints without drivers
+set ::clock_tree_built 1
+read_sdc $::env(TILE_ABSTRACT_SDC)/mce_tile_$mode.sdc
+set_propagated_clock [all_clocks]
+read_spef $::env(TILE_SPEF)
 report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 
-write_timing_model -library_name mce_tile_$corner -cell_name mce_tile $build/mce_tile_$corner.lib
-
-# Write the LEF once, from the slow session
-if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $build/mce_tile.lef
+# Functional views keep the names that the top reads; test modes carry the mode in theirs
+if {$mode eq "func"} {
+  set view mce_tile_$corner
+} else {
+  set view mce_tile_${mode}_$corner
 }
+write_timing_model -library_name $view -cell_name mce_tile $build/$view.lib
 
-# Estimate the grid's static drop at the typical corner, fed at the M6 straps as sign-off feeds the block pins.
-# Inputs toggle in a quarter of the cycles; the drop scales linearly to 1.25 times this power.
-if {$corner eq "typical"} {
-  set_power_activity -input -activity 0.25
-  report_power
-  foreach net {VDD VSS} {
-    analyze_power_grid -net $net -source_type STRAPS -voltage_file $build/reports/ir_$net.csv
-  }
+# Write the LEF once, from the functional slow session
+if {$mode eq "func" && $corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $build/mce_tile.lef
 }

@@ -15,8 +15,8 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build the grid: rails on M1 and M2, straps on M5 and M6, pins on the M6 straps.
-# The straps stand at half the platform's pitch (M5 2.7 um, M6 5.4 um), because the rails between
-# M5 straps set most of the drop at the decoder's hot spot and M5 and M6 carry few signals here.
+# M5 straps stand at 1.62 um and M6 at 5.4 um, well inside the platform's pitches, because the rails
+# between M5 straps set most of the drop and it grows with the square of their spacing.
 # M3 and M4, where routing is scarce, carry only the via stacks.
 define_pdn_grid -name tile -voltage_domains CORE -pins M6
 add_pdn_stripe -grid tile -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins

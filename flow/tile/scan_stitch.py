@@ -37,16 +37,25 @@ flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startsw
 if not flops:
     raise SystemExit("scan_stitch: no scan flops")
 
-# Split the flops into equal bands from south to north, one chain each
-flops.sort(key=lambda flop: centre(flop)[1])
-bounds = [round(index * len(flops) / chains) for index in range(chains + 1)]
-orders = []
-for index in range(chains):
-    band = flops[bounds[index]:bounds[index + 1]]
-    # Run east along the band's southern half and back west along its northern half,
-    # so that the chain starts and ends near the scan pins on the west edge
-    half = len(band) // 2
-    orders.append(snake(band[:half], True) + snake(band[half:], False))
+# Group the flops by the clock net that reaches them, a clock gate's output or the free clock, so that
+# neighbours in a chain share a branch of the tree. Shift paths are direct, and a link between branches
+# gets a hold buffer for the skew between them, while one inside a branch needs none.
+domains = {}
+for flop in flops:
+    domains.setdefault(flop.findITerm("CLK").getNet().getName(), []).append(flop)
+
+
+def middle(members):
+    return sum(centre(flop)[1] for flop in members) / len(members)
+
+
+# Visit the domains from south to north, each in a snake of its own, then cut the walk into equal chains
+walk = []
+for rank, name in enumerate(sorted(domains, key=lambda name: middle(domains[name]))):
+    walk += snake(domains[name], rank % 2 == 0)
+bounds = [round(index * len(walk) / chains) for index in range(chains + 1)]
+orders = [walk[bounds[index]:bounds[index + 1]] for index in range(chains)]
+print(f"scan_stitch: {len(domains)} clock domains, {len(walk)} flops in one walk")
 
 
 def output_net(inst):

@@ -1,0 +1,36 @@
+# Tile fill, final checks and hand-off files
+
+set_thread_count 8
+foreach lib $::env(TILE_TYPICAL_LIBS) {
+  read_liberty $lib
+}
+source $::env(ASAP7_PLATFORM)/liberty_suppressions.tcl
+read_db $::env(TILE_BUILD)/5_drt.odb
+source flow/tile/measure.tcl
+set build $::env(TILE_BUILD)
+set reports $build/reports
+
+# Measure the routed cells before fill
+report_cells final
+
+# Fill every free site, decap first, in RVT to keep its leakage low
+filler_placement -prefix FILLER_ {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
+  DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+global_connect
+check_placement -verbose
+
+# Check the grid and the routes once fill stands
+check_power_grid -net VDD
+check_power_grid -net VSS
+if {![design_is_routed]} {
+  error "final: unrouted nets remain"
+}
+
+# Write the database and the DEF before extraction, which drops the router's patches
+write_db $build/6_final.odb
+write_def $build/6_final.def
+write_verilog $build/6_final.v
+
+# Extract with the platform's rules; ASAP7 has one rule set, so every corner reads the same SPEF
+extract_parasitics -ext_model_file $::env(ASAP7_PLATFORM)/rcx_patterns.rules
+write_spef $build/6_final.spef
