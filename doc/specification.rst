@@ -503,9 +503,10 @@ Tile ports             Budget
 ====================== ===================================================================================
 inputs                 arrive up to 500 ps after the clock, because they come from E0 in the south band, up
                        to about 350 um away
-``out_grant``          arrives within 250 ps of the clock, because the merge register that drives it is within
-                       20 um. Inside the tile it feeds the pick enable and the clock-gate enables of the output
-                       register and the buffer entries, about 5 gate levels and 60 loads
+``out_grant``          is held to the same 500 ps as the other inputs, although the merge register that drives
+                       it is within 20 um. Inside the tile it feeds the pick enable and the clock-gate enables of
+                       the output register and the buffer entries, about 5 gate levels and 60 loads, and the
+                       placed tile meets that budget (tile trial run, +33 ps on this path)
 outputs                leave within 250 ps of the clock, because the merge register is within 20 um
 clock                  the top's tree delivers the tile's clock pin early by the tile's own insertion delay,
                        so that top registers and tile port registers see the same arrival within 20 ps
