@@ -34,5 +34,7 @@ ci-flow: tile-gpl check-floorplan-tile
 ci-early-tile: tile-gpl
 	signoff run signoff/mce_tile.toml --early build/mce_tile/3_gpl.odb -j $(SIGNOFF_JOBS) --out build/signoff/ci-tile-early
 
-ci-early-top: top-synth
+# The top's synthesis report reads a tile view, and CI routes no tile, so it takes the provisional one
+ci-early-top:
+	$(MAKE) top-stub top-synth TOP_TILE_VIEW=stub
 	signoff run signoff/mce_top.toml --early build/mce_top/1_synth.v -j $(SIGNOFF_JOBS) --out build/signoff/ci-top-early
