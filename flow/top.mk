@@ -44,16 +44,16 @@ export TOP_TILE_LEF TOP_TILE_SLOW_LIB TOP_TILE_FAST_LIB TOP_SDC ASAP7_PLATFORM
 # Run one stage with its log, showing the log's end on a failure
 top_run = mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports && $(1) > $(TOP_BUILD)/logs/$(2).log 2>&1 || { tail -30 $(TOP_BUILD)/logs/$(2).log; exit 1; }
 
-TOP_OPENROAD := openroad -no_init -no_splash -exit -threads 6
-TOP_PYTHON_OPENROAD := openroad -python -no_splash -exit -threads 6
+TOP_OPENROAD := openroad -no_init -no_splash -exit -threads 8
+TOP_PYTHON_OPENROAD := openroad -python -no_splash -exit -threads 8
 
-.PHONY: top-force top-synth top-floorplan top-place top-bumps top-stub top-picture
+.PHONY: top-force top-synth top-floorplan top-place top-bumps top-stub
 
 # Provisional tile views
 $(TOP_BUILD)/tile_stub/mce_tile_stub.lef $(TOP_BUILD)/tile_stub/mce_tile_stub_slow.lib $(TOP_BUILD)/tile_stub/mce_tile_stub_fast.lib &: \
     $(TOP_SCRIPTS)/tile_stub.py rtl/tile/mce_tile.sv
 	python3 $(TOP_SCRIPTS)/tile_stub.py --rtl rtl/tile/mce_tile.sv --out $(TOP_BUILD)/tile_stub
-top-stub: $(TOP_TILE_LEF)
+top-stub: $(TOP_BUILD)/tile_stub/mce_tile_stub.lef
 
 # 1 synthesis
 $(TOP_BUILD)/1_synth.stamp: $(TOP_RTL) flow/common/synth.tcl $(TOP_SCRIPTS)/synth_report.py $(TOP_SLOW_LIBS) top-force
@@ -65,8 +65,9 @@ $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/1_synth.stamp
 top-synth: $(TOP_BUILD)/1_synth.v
 
 # 2 floorplan, pins, tiles and guides
-$(TOP_BUILD)/2_1_floorplan.stamp: $(TOP_BUILD)/1_synth.v $(TOP_TILE_LEF) $(TOP_SCRIPTS)/floorplan.py $(TOP_SCRIPTS)/views.py top-force
-	@$(STAMP) $@ $(filter-out top-force,$^)
+# The tile's views are hashed into the stamps but are not prerequisites, so a top target never starts the tile flow
+$(TOP_BUILD)/2_1_floorplan.stamp: $(TOP_BUILD)/1_synth.v $(TOP_SCRIPTS)/floorplan.py $(TOP_SCRIPTS)/views.py top-force
+	@$(STAMP) $@ $(filter-out top-force,$^) $(TOP_TILE_LEF)
 $(TOP_BUILD)/2_1_floorplan.odb: $(TOP_BUILD)/2_1_floorplan.stamp
 	@$(call top_run,$(TOP_PYTHON_OPENROAD) $(TOP_SCRIPTS)/floorplan.py,2_1_floorplan)
 
@@ -84,28 +85,35 @@ $(TOP_BUILD)/2_3_scan.odb: $(TOP_BUILD)/2_3_scan.stamp
 top-floorplan: $(TOP_BUILD)/2_3_scan.odb
 
 # 3 global placement
-$(TOP_BUILD)/3_1_gpl.stamp: $(TOP_BUILD)/2_3_scan.odb $(TOP_SDC) $(TOP_TILE_SLOW_LIB) $(TOP_SCRIPTS)/global_place.tcl $(TOP_SCRIPTS)/timing.tcl top-force
-	@$(STAMP) $@ $(filter-out top-force,$^)
+$(TOP_BUILD)/3_1_gpl.stamp: $(TOP_BUILD)/2_3_scan.odb $(TOP_SDC) $(TOP_SCRIPTS)/global_place.tcl $(TOP_SCRIPTS)/timing.tcl top-force
+	@$(STAMP) $@ $(filter-out top-force,$^) $(TOP_TILE_SLOW_LIB)
 $(TOP_BUILD)/3_1_gpl.odb: $(TOP_BUILD)/3_1_gpl.stamp
 	@$(call top_run,$(TOP_OPENROAD) $(TOP_SCRIPTS)/global_place.tcl,3_1_gpl)
 
-# 3 detailed placement and repair
-$(TOP_BUILD)/3_2_place.stamp: $(TOP_BUILD)/3_1_gpl.odb $(TOP_SCRIPTS)/place.tcl $(TOP_SCRIPTS)/timing.tcl top-force
+# 3 scan chains, stitched by placement
+$(TOP_BUILD)/3_2_scan.stamp: $(TOP_BUILD)/3_1_gpl.odb $(TOP_SCRIPTS)/scan_stitch.py rtl/mce_pkg.sv top-force
 	@$(STAMP) $@ $(filter-out top-force,$^)
-$(TOP_BUILD)/3_2_place.odb: $(TOP_BUILD)/3_2_place.stamp
-	@$(call top_run,$(TOP_OPENROAD) $(TOP_SCRIPTS)/place.tcl,3_2_place)
+$(TOP_BUILD)/3_2_scan.odb: $(TOP_BUILD)/3_2_scan.stamp
+	@$(call top_run,$(TOP_PYTHON_OPENROAD) $(TOP_SCRIPTS)/scan_stitch.py,3_2_scan)
+	@grep '^scan_stitch:' $(TOP_BUILD)/logs/3_2_scan.log
 
-# Placed timing and congestion reports
-$(TOP_BUILD)/3_2_place.def: $(TOP_BUILD)/3_2_place.odb $(TOP_SCRIPTS)/report.tcl $(TOP_SCRIPTS)/timing.tcl
-	@$(call top_run,$(TOP_OPENROAD) $(TOP_SCRIPTS)/report.tcl,3_3_report)
-top-place: $(TOP_BUILD)/3_2_place.odb $(TOP_BUILD)/3_2_place.def
+# 3 detailed placement and repair
+$(TOP_BUILD)/3_3_place.stamp: $(TOP_BUILD)/3_2_scan.odb $(TOP_SCRIPTS)/place.tcl $(TOP_SCRIPTS)/timing.tcl top-force
+	@$(STAMP) $@ $(filter-out top-force,$^)
+$(TOP_BUILD)/3_3_place.odb: $(TOP_BUILD)/3_3_place.stamp
+	@$(call top_run,$(TOP_OPENROAD) $(TOP_SCRIPTS)/place.tcl,3_3_place)
+
+# Placed timing and congestion reports, the congestion map and the layout picture
+$(TOP_BUILD)/3_3_place.def: $(TOP_BUILD)/3_3_place.odb $(TOP_SCRIPTS)/report.tcl $(TOP_SCRIPTS)/timing.tcl
+	@$(call top_run,$(TOP_OPENROAD) $(TOP_SCRIPTS)/report.tcl,3_4_report)
+$(TOP_BUILD)/3_3_place.png: $(TOP_BUILD)/3_3_place.def $(TOP_SCRIPTS)/picture.py $(TOP_SCRIPTS)/congestion.py
+	@$(call top_run,$(TOP_PYTHON_OPENROAD) $(TOP_SCRIPTS)/picture.py $(TOP_BUILD)/3_3_place.odb $@,picture)
+	@$(call top_run,$(TOP_PYTHON_OPENROAD) $(TOP_SCRIPTS)/congestion.py $(TOP_BUILD)/3_3_place_grt.odb $(TOP_BUILD)/3_3_place_congestion.png $(TOP_BUILD)/logs/3_4_report.log $(TOP_BUILD)/reports/3_3_place_overflow.txt,congestion)
+	@cat $(TOP_BUILD)/reports/3_3_place_overflow.txt
+top-place: $(TOP_BUILD)/3_3_place.odb $(TOP_BUILD)/3_3_place.def $(TOP_BUILD)/3_3_place.png
 
 # Bump sources for the IR-drop check
 $(TOP_BUILD)/bumps.toml: $(TOP_BUILD)/2_2_pdn.odb $(TOP_SCRIPTS)/bumps.py
 	@$(call top_run,$(TOP_PYTHON_OPENROAD) $(TOP_SCRIPTS)/bumps.py,bumps)
 top-bumps: $(TOP_BUILD)/bumps.toml
 
-# Layout picture of the placed top
-$(TOP_BUILD)/3_2_place.png: $(TOP_BUILD)/3_2_place.def $(TOP_SCRIPTS)/picture.py
-	@$(call top_run,$(PYTHON_EXE) $(TOP_SCRIPTS)/picture.py $(TOP_BUILD) $@ $(TOP_TECH_LEF) $(TOP_CELL_LEFS) $(TOP_TILE_LEF),picture)
-top-picture: $(TOP_BUILD)/3_2_place.png

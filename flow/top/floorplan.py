@@ -220,22 +220,96 @@ if unplaced:
     raise SystemExit(f"floorplan: ports without a place: {unplaced[:10]}")
 print(f"floorplan: {len(block.getBTerms())} ports placed")
 
-# Guide the registers of each unit to its band, or beside its row on the spine
+# Find each unit's own gates: those whose every load, traced forward through gates, is a register of that unit.
+# A gate that also feeds another unit, a tile or a port stays free.
+# The link output unit is traced link by link, so that each link's gates can follow its registers to the
+# quarter of the north band under its queue-manager pins.
+def unit_label(name, inst):
+    if name != "north":
+        return name
+    link = re.search(r"g_row\\?\[(\d)\\?\]", inst.getName()).group(1)
+    return f"north/{link}"
+
+
+unit_of = {inst.getId(): unit_label(name, inst) for name, insts in members.items() for inst in insts}
+
+
+def is_gate(inst):
+    master = inst.getMaster()
+    return not master.isBlock() and not master.isSequential() and not master.getName().startswith("ICG")
+
+
+def drivers(iterm):
+    net = iterm.getNet()
+    if net is None or net.getSigType() in ("POWER", "GROUND"):
+        return []
+    return [pin.getInst() for pin in net.getITerms() if pin.isOutputSignal() and is_gate(pin.getInst())]
+
+
+reached = {}
+for inst in block.getInsts():
+    if is_gate(inst):
+        continue
+    label = unit_of.get(inst.getId(), "free")
+    starts = [pin for pin in inst.getITerms() if pin.isInputSignal() and pin.getMTerm().getSigType() != "CLOCK"]
+    stack = [gate for pin in starts for gate in drivers(pin)]
+    while stack:
+        gate = stack.pop()
+        labels = reached.setdefault(gate.getId(), set())
+        if label in labels:
+            continue
+        labels.add(label)
+        stack += [driver for pin in gate.getITerms() if pin.isInputSignal() for driver in drivers(pin)]
+for term in block.getBTerms():
+    if term.getIoType() == "OUTPUT" and term.getNet() is not None:
+        stack = [pin.getInst() for pin in term.getNet().getITerms() if pin.isOutputSignal() and is_gate(pin.getInst())]
+        while stack:
+            gate = stack.pop()
+            labels = reached.setdefault(gate.getId(), set())
+            if "free" in labels:
+                continue
+            labels.add("free")
+            stack += [driver for pin in gate.getITerms() if pin.isInputSignal() for driver in drivers(pin)]
+gates = {name: [] for name in guides}
+for inst in block.getInsts():
+    labels = reached.get(inst.getId(), set())
+    if is_gate(inst) and len(labels) == 1 and "free" not in labels:
+        label = next(iter(labels))
+        gates[label.split("/")[0]].append(inst)
+        if "/" in label:
+            odb.dbIntProperty_create(inst, "link", int(label.split("/")[1]))
+
+
+def cell_area(insts):
+    return sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in insts) / dbu ** 2
+
+
+# Guide each unit to its band, or to the spine beside the northern half of its row, where the tiles' egress pins
+# are. Every unit is a group, so that global placement keeps its registers and gates together inside the region.
+# The southern halves of the rows stay free for the link selects, the shared gates and the spine repeaters.
 regions = {
     "south": (margin, margin, die_width - margin, south_top),
     "north": (margin, north_bottom, die_width - margin, die_height - margin),
 }
 for row in range(4):
-    bottom = min(tile_boxes[row].yMin(), tile_boxes[4 + row].yMin()) / dbu - channel / 2
+    bottom = (tile_boxes[row].yMin() + tile_boxes[row].yMax()) / 2 / dbu
     top = max(tile_boxes[row].yMax(), tile_boxes[4 + row].yMax()) / dbu + channel / 2
-    regions[f"merge_{row}"] = (west_edge, max(bottom, south_top), east_edge, min(top, north_bottom))
+    regions[f"merge_{row}"] = (west_edge, snap(bottom, 2 * row_height), east_edge, min(top, north_bottom))
 for name, (left, bottom, right, top) in regions.items():
     region = odb.dbRegion_create(block, name)
     region.setRegionType("INCLUSIVE")
     odb.dbBox_create(region, to_dbu(left), to_dbu(bottom), to_dbu(right), to_dbu(top))
-    for inst in members[name]:
+    group = odb.dbGroup_create(block, name)
+    region.addGroup(group)
+    for inst in members[name] + gates[name]:
         region.addInst(inst)
-    print(f"floorplan: region {name} ({left:.2f}, {bottom:.2f}) to ({right:.2f}, {top:.2f}) holds {len(members[name])} registers")
+        group.addInst(inst)
+    area = cell_area(members[name]) * 1.15 + cell_area(gates[name])
+    print(f"floorplan: region {name} ({left:.2f}, {bottom:.2f}) to ({right:.2f}, {top:.2f}) holds "
+          f"{len(members[name])} registers and {len(gates[name])} gates, density after scan "
+          f"{100 * area / ((right - left) * (top - bottom)):.0f}%")
+free = [inst for inst in block.getInsts() if is_gate(inst) and inst.getGroup() is None]
+print(f"floorplan: {len(free)} shared gates ({cell_area(free):.0f} um2) are placed freely")
 
 design.writeDb(f"{build}/2_1_floorplan.odb")
 print(f"floorplan: wrote {build}/2_1_floorplan.odb")

@@ -1,19 +1,32 @@
 # Top detailed placement and repair
 
-set open_database 3_1_gpl.odb
+set open_database 3_2_scan.odb
 source [file join [file dirname [info script]] timing.tcl]
-set reports $build/reports
-estimate_parasitics -placement
 
-# Legalize, then repair slew, capacitance and fanout
+# Legalize the stitched placement
 detailed_placement
+estimate_parasitics -placement
+puts "place: after legalization"
+report_worst_slack -max -digits 1
+report_tns -digits 1
+
+# Free the scan enable, which the functional constraints hold low, so that its loads get a buffer tree.
+# The case analysis returns before setup repair, so that functional timing alone drives it.
+unset_case_analysis [get_ports scan_en]
+buffer_ports -inputs -outputs
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
+estimate_parasitics -placement
+puts "place: after repair_design"
+report_worst_slack -max -digits 1
+report_tns -digits 1
 
 # Repair setup at the slow corner with the tile's slow view; the worst third of the failing endpoints bounds the run
 repair_timing -setup -repair_tns 30
 detailed_placement
 check_placement -verbose
+global_connect
 
-write_db $build/3_2_place.odb
-puts "place: wrote $build/3_2_place.odb"
+write_db $build/3_3_place.odb
+puts "place: wrote $build/3_3_place.odb"

@@ -24,7 +24,7 @@ tie = odb.dbInst_create(block, db.findMaster("TIELOx1_ASAP7_75t_L"), "scan_tie_l
 tie_net = odb.dbNet_create(block, "scan_tie_low_net")
 tie.findITerm("L").connect(tie_net)
 
-# Swap every plain flop for the scan flop of its Vt, keeping its name, region and D, CLK and QN nets
+# Swap every plain flop for the scan flop of its Vt, keeping its name, region, group and D, CLK and QN nets
 swapped = Counter()
 for inst in list(block.getInsts()):
     master = inst.getMaster().getName()
@@ -36,6 +36,7 @@ for inst in list(block.getInsts()):
     nets = {pin: inst.findITerm(pin).getNet() for pin in ("D", "CLK", "QN")}
     name = inst.getName()
     region = inst.getRegion()
+    group = inst.getGroup()
     odb.dbInst_destroy(inst)
     scan = odb.dbInst_create(block, db.findMaster(f"SDFHx1_ASAP7_75t_{match.group(1)}"), name)
     for pin, net in nets.items():
@@ -45,13 +46,15 @@ for inst in list(block.getInsts()):
     scan.findITerm("SI").connect(tie_net)
     if region is not None:
         region.addInst(scan)
+    if group is not None:
+        group.addInst(scan)
     swapped[match.group(1)] += 1
 
 design.evalTclString("global_connect")
 print(f"scan_swap: {sum(swapped.values())} flops swapped to SDFHx1, "
       + ", ".join(f"{count} {vt}VT" for vt, count in sorted(swapped.items())))
-for region in block.getRegions():
-    print(f"scan_swap: region {region.getName()} holds {len(region.getRegionInsts())} instances")
+for group in block.getGroups():
+    print(f"scan_swap: group {group.getName()} holds {len(group.getInsts())} instances")
 
 design.writeDb(f"{build}/2_3_scan.odb")
 print(f"scan_swap: wrote {build}/2_3_scan.odb")
