@@ -136,9 +136,13 @@ module mce_tb;
   // Run settings
   string test_name;
   int unsigned seed;
+  string mode_name;
   real period_ns;
+  real core_period_ns;
+  real reg_period_ns;
   int shift_cycles;
   bit shift_run;
+  bit capture_run;
 
   // Random numbers
   int unsigned random_state;
@@ -342,8 +346,25 @@ module mce_tb;
   task automatic start_clocks();
     real core_half;
     real reg_half;
-    core_half = (shift_run ? SHIFT_PERIOD_NS : period_ns) / 2.0;
-    reg_half = (shift_run ? SHIFT_PERIOD_NS : REG_PERIOD_NS) / 2.0;
+    core_half = core_period_ns / 2.0;
+    reg_half = reg_period_ns / 2.0;
+
+    // Toggle all five clocks from one process in capture, so that every
+    // domain and every tile sees its edge in the same time step
+    if (capture_run) begin
+      fork
+        forever begin
+          #(SHIFT_PERIOD_NS / 2.0);
+          clk_core = !clk_core;
+          clk_reg = !clk_reg;
+          clk_shift_1 = !clk_shift_1;
+          clk_shift_2 = !clk_shift_2;
+          clk_shift_3 = !clk_shift_3;
+        end
+      join_none
+      return;
+    end
+
     fork
       forever #(core_half) clk_core = !clk_core;
       begin
@@ -739,12 +760,12 @@ module mce_tb;
     fork
       begin
         rst_core_n = 0;
-        #(CORE_RESET_CYCLES * period_ns);
+        #(CORE_RESET_CYCLES * core_period_ns);
         rst_core_n = 1;
       end
       begin
         rst_reg_n = 0;
-        #(REG_RESET_CYCLES * REG_PERIOD_NS);
+        #(REG_RESET_CYCLES * reg_period_ns);
         rst_reg_n = 1;
       end
     join
@@ -752,13 +773,13 @@ module mce_tb;
 
   task automatic reset_core();
     rst_core_n = 0;
-    #(CORE_RESET_CYCLES * period_ns);
+    #(CORE_RESET_CYCLES * core_period_ns);
     rst_core_n = 1;
   endtask
 
   task automatic reset_register_domain();
     rst_reg_n = 0;
-    #(REG_RESET_CYCLES * REG_PERIOD_NS);
+    #(REG_RESET_CYCLES * reg_period_ns);
     rst_reg_n = 1;
   endtask
 
@@ -771,8 +792,21 @@ module mce_tb;
     reg_wdata = random32();
     ready_mode = READY_RANDOM;
     wait_core(20 + random_below(8));
-    #(period_ns * (random_below(100) / 100.0));
-    reset_both();
+
+    // Capture drives the resets through the test-mode bypass as synchronous
+    // inputs, so they change only at a falling clk_core edge there
+    if (!capture_run) #(core_period_ns * (random_below(100) / 100.0));
+
+    // Drop the random request as the register domain leaves reset, or it
+    // would start an access that the bench never completes. In capture that
+    // domain leaves reset long before the core.
+    fork
+      reset_both();
+      begin
+        @(posedge rst_reg_n);
+        reg_req = 0;
+      end
+    join
     if (!failed) $display("reset: both domains released at %0t", $realtime);
     junk_inputs = 0;
     reg_req = 0;
@@ -925,6 +959,9 @@ module mce_tb;
     check_counters("directed");
   endtask
 
+  // Unequal maps and three phases of valid and ready rates. With +mode=capture
+  // the same traffic runs in the capture configuration, where a clock gate held
+  // open by its test enable would reload its registers in every cycle.
   task automatic run_random();
     if (!failed) $display("random: unequal maps written per tile");
     load_map(MAP_UNEQUAL, 0);
@@ -1119,7 +1156,7 @@ module mce_tb;
         send(1, SET_FULL, 100000, 0, 100);
       end
       wait_core(150 + random_below(100));
-      #(period_ns * (random_below(100) / 100.0));
+      #(core_period_ns * (random_below(100) / 100.0));
       reset_core();
       ready_mode = READY_HIGH;
       wait_core(1);
@@ -1150,7 +1187,7 @@ module mce_tb;
         begin
           @(posedge reg_req);
           wait_core(offset);
-          #(period_ns * 0.3);
+          #(core_period_ns * 0.3);
           asserted = cycle;
           reset_core();
 
@@ -1201,7 +1238,7 @@ module mce_tb;
     send(1, SET_MIXED, 100000, 0, 70);
     handshake_time = $realtime;
     register_write(8'h0F, 32'(map_now[8'h0F]));
-    handshake_cycles = int'(($realtime - handshake_time) / REG_PERIOD_NS);
+    handshake_cycles = int'(($realtime - handshake_time) / reg_period_ns);
     if (!failed) $display("resets: a write takes %0d clk_reg cycles", handshake_cycles);
     for (int offset = 0; offset <= handshake_cycles + 2; offset++) begin
       logic [MAP_ENTRY_BITS-1:0] old_value;
@@ -1215,7 +1252,7 @@ module mce_tb;
         begin
           @(posedge reg_req);
           repeat (offset) @(posedge clk_reg);
-          #(REG_PERIOD_NS * 0.4);
+          #(reg_period_ns * 0.4);
           reset_register_domain();
         end
       join
@@ -1491,12 +1528,25 @@ module mce_tb;
     // Settings
     if (!$value$plusargs("test=%s", test_name)) test_name = "";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("mode=%s", mode_name)) mode_name = "func";
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.888;
     if (!$value$plusargs("shift_cycles=%d", shift_cycles)) shift_cycles = 2000;
     random_state = 32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B);
     if (random_state == 0) random_state = 1;
     shift_run = test_name == "shift";
-    if (!failed) $display("bench: test %s, seed %0d, clk_core period %0.3f ns", test_name, seed, period_ns);
+    capture_run = mode_name == "capture";
+    if (mode_name != "func" && !capture_run) fail($sformatf("unknown mode '%s'", mode_name));
+    if (capture_run && shift_run) fail("the shift run sets its own test mode");
+    core_period_ns = shift_run || capture_run ? SHIFT_PERIOD_NS : period_ns;
+    reg_period_ns = shift_run || capture_run ? SHIFT_PERIOD_NS : REG_PERIOD_NS;
+    if (!failed) $display("bench: test %s, seed %0d, %s mode, clk_core period %0.3f ns", test_name, seed, shift_run ? "shift" : mode_name, core_period_ns);
+
+    // Capture settings before any clock runs: clock gates open only under
+    // their functional enables, tiles on their shift clocks, resets bypassed
+    if (capture_run) begin
+      test_mode = 1;
+      scan_en = 0;
+    end
 
     // Vectors
     for (int i = 0; i < 8; i++) set_memory[i] = '0;
