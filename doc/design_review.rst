@@ -109,7 +109,7 @@ built" is the intended cover and has not been made.
      - serious
      - A malformed header gives exactly one copy with the last, first, malformed and discard flags and an empty
        route.
-     - ``+test=directed``, ``+test=random +seed=2``, ``+test=random +seed=3``
+     - ``+test=directed``, ``+test=random +seed=2``, ``+test=random +seed=3 +mode=capture``
    * - R14
      - With link priority alternating in every cycle, a ready pattern that frees one credit every second cycle
        grants the same link each time and starves the other.
@@ -127,7 +127,10 @@ built" is the intended cover and has not been made.
      - moderate
      - The gates take their test enable from ``scan_en``, which is low in capture, and the enables are timed in
        that mode.
-     - capture-mode timing of the gate enables at both levels (not yet run)
+     - ``+test=random +seed=3 +mode=capture``: full traffic with ``test_mode`` high, ``scan_en`` low and all five
+       clocks at 5 ns in phase, with every copy, map entry and counter checked. With the gates' test enable tied
+       to ``test_mode`` in a copy of the RTL this run fails while the functional runs pass. Capture-mode timing
+       of the gate enables at both levels is not yet run
    * - R17
      - ``scan_en`` was timed only against phase 0, and nothing ordered the last shift edges against the capture
        edge, so group 3 could load functional data on its last shift.
