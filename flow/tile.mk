@@ -24,7 +24,7 @@ export TILE_BUILD := $(TILE)
 export TILE_LEFS TILE_SLOW_LIBS TILE_TYPICAL_LIBS TILE_FAST_LIBS
 export ASAP7_PLATFORM
 
-.PHONY: tile-force tile-synth tile-floorplan tile-gpl tile-place tile-cts tile-grt tile-route tile-final tile-abstract
+.PHONY: tile-force tile-synth tile-floorplan tile-gpl tile-place tile-cts tile-grt tile-route tile-eco tile-final tile-abstract
 
 # 1 synthesis
 TILE_RTL := rtl/mce_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/tile/*.sv))
@@ -149,6 +149,15 @@ $(TILE)/5_drt.odb: $(TILE)/5_drt.stamp
 	@grep -hE '^drt:' $(TILE_LOGS)/5_drt.log
 tile-route: $(TILE)/5_drt.odb
 
+# 5 ECO on the routed tile: slew and hold from extracted wires, changed nets routed again.
+# Not yet in the chain to 6_final: its detailed route lost the connections of untouched nets.
+$(TILE)/5_eco.stamp: $(TILE)/5_drt.odb $(TILE_MODE_SDCS) $(TILE_CORNER_SCRIPTS) $(TILE_SCRIPTS)/eco.tcl tile-force
+	@$(STAMP) $@ $(filter-out tile-force,$^) -- $(TILE_HOLD_MARGIN)
+$(TILE)/5_eco.odb: $(TILE)/5_eco.stamp
+	@$(call tile_run,$(call tile_open_corners,$(TILE)/5_drt.odb) $(TILE_SCRIPTS)/eco.tcl,5_eco)
+	@grep -ahE '^(eco|hold):|^worst slack' $(TILE_LOGS)/5_eco.log
+tile-eco: $(TILE)/5_eco.odb
+
 # 6 fill, hand-off files, GDS, timing of every mode on the extracted wires, pictures
 $(TILE)/6_final.stamp: $(TILE)/5_drt.odb $(TILE_MODE_SDCS) $(TILE_CORNER_SCRIPTS) $(TILE_SCRIPTS)/final.tcl \
     $(TILE_SCRIPTS)/gds.py tile-force
@@ -164,14 +173,15 @@ tile-final: $(TILE)/6_final.odb
 # Abstract: LEF from the routed tile and one Liberty view per mode and corner, each in a session of its own,
 # timed on the extracted wires from constraints without driving cells
 TILE_ABSTRACT_SDC := $(TILE)/abstract_sdc
-$(TILE_ABSTRACT_SDC)/mce_tile_func.sdc: $(TILE_MODE_SDCS)
-	@mkdir -p $(@D)
-	for file in $(TILE_MODE_SDCS); do sed '/set_driving_cell/d' $$file > $(@D)/$$(basename $$file); done
+TILE_ABSTRACT_SDCS := $(addprefix $(TILE_ABSTRACT_SDC)/,$(notdir $(TILE_MODE_SDCS)))
+$(TILE_ABSTRACT_SDCS) &: $(TILE_MODE_SDCS)
+	@mkdir -p $(TILE_ABSTRACT_SDC)
+	for file in $(TILE_MODE_SDCS); do sed '/set_driving_cell/d' $$file > $(TILE_ABSTRACT_SDC)/$$(basename $$file); done
 
 tile_abstract = env OPEN_LIBS="$(2)" OPEN_DB=$(TILE)/6_final.odb TILE_CORNER=$(1) TILE_MODE=$(3) \
   TILE_ABSTRACT_SDC=$(TILE_ABSTRACT_SDC) TILE_SPEF=$(TILE)/6_final.spef $(TILE_OPENROAD) $(TILE_SCRIPTS)/abstract.tcl
 tile_view = $(TILE)/mce_tile$(if $(filter func,$(1)),,_$(1))_$(2).lib
-TILE_VIEW_INPUTS := $(TILE)/6_final.odb $(TILE_ABSTRACT_SDC)/mce_tile_func.sdc $(TILE_SCRIPTS)/abstract.tcl
+TILE_VIEW_INPUTS := $(TILE)/6_final.odb $(TILE_ABSTRACT_SDCS) $(TILE_SCRIPTS)/abstract.tcl
 define tile_view_rules
 $(call tile_view,$(1),slow): $(TILE_VIEW_INPUTS) $(TILE_SLOW_LIBS)
 	@$$(call tile_run,$$(call tile_abstract,slow,$(TILE_SLOW_LIBS),$(1)),abstract_$(1)_slow)

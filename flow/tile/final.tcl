@@ -13,9 +13,14 @@ set reports $build/reports
 # Measure the routed cells before fill
 report_cells final
 
-# Fill every free site, decap first, in RVT to keep its leakage low
-filler_placement -prefix FILLER_ {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
-  DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Fill every free site, decap first; each gap takes the Vt of its neighbours, whose implant it continues
+set fill_masters {}
+foreach vt {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_masters ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement -prefix FILLER_ $fill_masters
 global_connect
 check_placement -verbose
 

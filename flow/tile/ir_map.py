@@ -22,8 +22,8 @@ def column(*names):
     sys.exit(f"ir_map: {voltages} has no column among {names}: {header}")
 
 
-x_column = column("x", "x_um")
-y_column = column("y", "y_um")
+x_column = column("x location", "x", "x_um")
+y_column = column("y location", "y", "y_um")
 v_column = column("voltage", "v", "volts", "voltage_v")
 points = [(float(row[x_column]), float(row[y_column]), float(row[v_column])) for row in rows[1:] if row]
 if not points:
