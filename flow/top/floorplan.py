@@ -260,15 +260,20 @@ for inst in block.getInsts():
             continue
         labels.add(label)
         stack += [driver for pin in gate.getITerms() if pin.isInputSignal() for driver in drivers(pin)]
+
+# A queue-manager output belongs to its link, so that the inverter between link_copy and the pin stays in
+# the link's quarter of the north band
 for term in block.getBTerms():
     if term.getIoType() == "OUTPUT" and term.getNet() is not None:
+        link = re.match(r"qm(\d)_", term.getName())
+        label = f"north/{link.group(1)}" if link else "free"
         stack = [pin.getInst() for pin in term.getNet().getITerms() if pin.isOutputSignal() and is_gate(pin.getInst())]
         while stack:
             gate = stack.pop()
             labels = reached.setdefault(gate.getId(), set())
-            if "free" in labels:
+            if label in labels:
                 continue
-            labels.add("free")
+            labels.add(label)
             stack += [driver for pin in gate.getITerms() if pin.isInputSignal() for driver in drivers(pin)]
 gates = {name: [] for name in guides}
 for inst in block.getInsts():

@@ -10,12 +10,12 @@ puts "place: after legalization"
 report_worst_slack -max -digits 1
 report_tns -digits 1
 
-# Free the scan enable, which the functional constraints hold low, so that its loads get a buffer tree.
-# The case analysis returns before setup repair, so that functional timing alone drives it.
-unset_case_analysis [get_ports scan_en]
+# Free the scan enable and test mode, which the functional constraints hold low, so that their loads get
+# buffer trees. The case analysis returns before setup repair, so that functional timing alone drives it.
+unset_case_analysis [get_ports {scan_en test_mode}]
 buffer_ports -inputs -outputs
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 estimate_parasitics -placement
 puts "place: after repair_design"

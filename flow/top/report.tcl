@@ -21,7 +21,7 @@ write_def $build/3_3_place.def
 puts "report: wrote $build/3_3_place.def"
 
 # Estimate congestion by a global route of the placed design, and map it per layer.
-# Ten rounds of rip-up bound the run; the overflow left after them is what this report shows.
-global_route -allow_congestion -verbose -congestion_iterations 10 -congestion_report_file $reports/3_3_place_congestion.rpt
+# Three rounds of rip-up bound the run (each takes minutes here); the overflow left after them is what this report shows.
+global_route -allow_congestion -verbose -congestion_iterations 3 -congestion_report_file $reports/3_3_place_congestion.rpt
 write_db $build/3_3_place_grt.odb
 puts "report: wrote $build/3_3_place_grt.odb"
