@@ -37,8 +37,8 @@ Fix
 
 The floorplan (``flow/top/floorplan.py``) now gives each unit its own gates as well as its registers: a gate
 belongs to a unit when every register, tile pin or port that it feeds, traced forward through gates, is a
-register of that unit. Of the top's gates, 4,646 feed more than one unit and stay free. The link output unit is
-traced link by link. The merge regions now cover the northern half of each row, beside the tiles' egress pins,
+register of that unit. A ``qm*_copy`` output counts as part of its link. The link output unit is traced link by
+link. In run C, 3,554 gates (415 um2) feed more than one unit and stay free. The merge regions now cover the northern half of each row, beside the tiles' egress pins,
 and leave the southern half free for the link selects and shared gates.
 
 Global placement (``flow/top/global_place.tcl``) runs in two passes. The first places every cell around the
@@ -49,8 +49,10 @@ fit its own geometry (-1,376 ps after the move, through its mid-spine buffers), 
 repair had not finished after 10 minutes.
 
 The chains are stitched after global placement (``flow/top/scan_stitch.py``), which also removes the scan
-input tie. Placement repair (``flow/top/place.tcl``) lifts the case analysis on ``scan_en`` for
-``buffer_ports`` and ``repair_design`` only, so its loads get a buffer tree, and restores it for setup repair.
+input tie. Placement repair (``flow/top/place.tcl``) lifts the case analysis on ``scan_en`` and ``test_mode``
+for ``buffer_ports`` and ``repair_design`` only, so that their loads get buffer trees, and restores it for setup
+repair. Top targets no longer list the tile's views as prerequisites (they are hashed into the stage stamps
+instead), so a top run never starts the tile flow.
 
 Results
 -------
