@@ -6,7 +6,7 @@ import os
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from chains import trace
+from chains import tile_of, trace
 from common import PLATFORM
 
 from openroad import Design, Tech
@@ -38,7 +38,9 @@ chains = []
 for index in range(args.chains):
     chain = trace(block, index)
     chains.append({"index": index, "flops": chain.flops, "inversions": chain.inversions,
-                   "latches": sum(1 for kind, _ in chain.elements if kind == "latch"), "error": chain.error})
+                   "latches": sum(1 for kind, _ in chain.elements if kind == "latch"),
+                   "tiles": sorted({tile_of(name) for _, name in chain.elements if tile_of(name) is not None}),
+                   "error": chain.error})
     print(f"scan_netlist: chain {index}: {chain.error or f'{chain.flops} flops, {chain.inversions} inversions'}")
 scan_flops = sum(1 for inst in block.getInsts() if inst.getMaster().getName().startswith("SDF"))
 

@@ -8,7 +8,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from common import BUILD, Check, cell_models, module_ports, run
+from common import BUILD, Check, cell_models, module_ports, phase_groups, run
 
 CHAINS = {"tile": 4, "top": 32}
 PERIOD_NS = 5.0
@@ -132,9 +132,12 @@ if code != 0 or "cycles done" not in log:
 observed = [line.strip() for line in (out / "scan_out.txt").read_text().splitlines()]
 if len(observed) != cycles or any(len(line) != count for line in observed):
     check.cannot_run("scan_out.txt does not hold one line of every chain per cycle")
+# Take the shift stages from the specification's table: a chain through a group 2 tile has one stage less than
+# its flops, because the tile's first flop takes the head's new bit through the open entry latch.
+groups = phase_groups()
 for chain in chains:
     index = chain["index"]
-    length = chain["flops"]
+    length = chain["flops"] - (1 if any(groups[tile] == 2 for tile in chain.get("tiles", [])) else 0)
     parity = chain["inversions"] % 2
     seen = [line[count - 1 - index] for line in observed]
     expected = [str(pattern[c][index] ^ parity) for c in range(cycles - length)]
@@ -149,7 +152,7 @@ for chain in chains:
                 shifted = seen[delay:]
                 if shifted and all(bit == str(pattern[c][index] ^ flip) for c, bit in enumerate(shifted)):
                     figure += f"; the data leaves after {delay} cycles {'inverted' if flip else 'true'}"
-    check.row(f"chain {index}: {length} flops, {'inverting' if parity else 'true'}", figure,
+    check.row(f"chain {index}: {chain['flops']} flops, {length} stages, {'inverting' if parity else 'true'}", figure,
               f"all after {length} cycles", wrong == 0 and len(expected) >= length)
 
 check.finish()

@@ -111,7 +111,13 @@ built = "build/mce_top/bumps.toml"
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains, with their lockup latches, are stitched after global placement"
+reason = "scan flops are swapped in after the floorplan, and the chains are stitched after global placement with their lockup latches (scan_entry_latch_*, scan_exit_latch_*) and the scan-only flops (scan_only_flop_*, D tied low by scan_only_tie_*) that end each head segment into a group 2 or group 3 tile"
+
+# Lockup latches between phase groups
+[[allow]]
+what = "latch"
+names = ["scan_entry_latch_*", "scan_exit_latch_*"]
+reason = "each top chain enters and leaves its tile's phase group through a lockup latch, as the specification's scan section tabulates"
 
 # Register handshake between clk_reg and clk_core
 [[crossing]]
