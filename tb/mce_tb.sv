@@ -454,6 +454,7 @@ module mce_tb;
       core_reset_edges++;
       if (core_reset_edges >= CORE_RESET_ENTRY) begin
         core_checking = 1;
+        $asserton;
         for (int l = 0; l < 2; l++)
           if (pl_ready[l] !== 1'b0) fail($sformatf("pl%0d_ready high %0d edges into a core reset", l, core_reset_edges));
         for (int k = 0; k < 4; k++)
@@ -1381,6 +1382,10 @@ module mce_tb;
     repeat (REG_RESET_CYCLES) @(negedge clk_reg);
     rst_core_n = 1;
     rst_reg_n = 1;
+
+    // Test mode bypasses the synchronizer, so the reset has passed the
+    // distribution flops well within its four cycles
+    $asserton;
     repeat (2) @(negedge clk_reg);
     register_write(8'h01, 32'h1A5);
     expect_read(8'h01, 32'h1A5, "test mode");
@@ -1390,6 +1395,9 @@ module mce_tb;
       fail($sformatf("register reset in test mode left reg_rdata %h, reg_ack %b", reg_rdata, reg_ack));
     rst_reg_n = 1;
 
+    // Stop judging the credit accounting for the shift. The chains shift
+    // through every tile's credit return, so the top counts pattern bits.
+    $assertoff;
     scan_en = 1;
     pattern = 0;
     for (int c = 0; c < TOP_SCAN_CHAINS; c++) begin
@@ -1556,6 +1564,14 @@ module mce_tb;
     $readmemh("tests/cases/maps.hex", map_memory);
     for (int set = SET_WORKLOAD; set <= SET_WRAP; set++)
       if (set_count(set) == 0) fail($sformatf("vector set %0d is empty, tests/cases not read", set));
+
+    // Hold off the design's assertions until a core reset has reached them.
+    // The reset synchronizer, the distribution flops of the top and of every
+    // tile, and the credit counts all start at random, so the credit counter
+    // can see its reset released while its count and the tile's returns are
+    // still random. The entry depth covers both sides, whose resets pass the
+    // same synchronizer and one distribution flop each.
+    $assertoff;
 
     start_clocks();
     if (shift_run) begin
