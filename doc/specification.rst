@@ -423,8 +423,9 @@ The crossbar region has a lower placement density, because it is the congestion 
 Top
 ~~~
 
-Two columns of four tiles flank a north-south spine. East tiles are mirrored about the vertical axis so that
-their pin edge faces the spine. Tile t sits in column t / 4 and row t mod 4 (Interface, Tile boundary). Channels
+Two columns of four tiles flank a north-south spine. The tile's pins are on its west edge, so the west column is
+mirrored about the vertical axis (MY) and the east column is placed as drawn, and every tile's pin edge faces the
+spine. Tile t sits in column t / 4 and row t mod 4 (Interface, Tile boundary). Channels
 between tiles of one column are at most 12 um wide. A south band holds the parser-link skid buffers, the
 allocator, the register block, the clock and reset unit and the parser pins. A north band holds the link output
 registers and the queue-manager pins. The register port, clocks, resets and test ports are also on the south
