@@ -156,3 +156,26 @@ Not run
 - The scan chains were not simulated at gate level.
 - No flat timing with the top was run.
 - runs/signoff.csv has no row for the tile: no run was made with ``--record``.
+
+Second sign-off runs
+--------------------
+
+The credit check of the top bench judged the credit counters before any reset had reached them, and during
+shifting, when the chains pass through each tile's credit return. The bench now holds that check off until the
+reset has acted on both sides, and while ``scan_en`` is high. With it, the whole runs on the same routed tile
+(``signoff run signoff/mce_tile.toml -j 4 --out build/signoff/mce_tile-func`` and ``-D variant=shift`` into
+``build/signoff/mce_tile-shift``) gave:
+
+======= ================================== ==========================================================
+Variant Verdict                            Remaining misses
+======= ================================== ==========================================================
+func    SIGNOFF OPEN, 25 checks passed     electrical (37 slew pins, pending), record (pending)
+shift   SIGNOFF FAIL, 23 checks passed     power and ir failed only on their now-stale pending rows,
+                                           which were then removed; electrical and record as above
+======= ================================== ==========================================================
+
+Gate simulation passed in both (24 of 24 items: every run on the synthesized and the routed netlist from all four
+starts). The shift workload gave 1.98 mW and a worst drop of 0.43 mV (0.06%) on VDD and 0.37 mV (0.05%) on VSS
+(tile_ir_shift_vdd.png, tile_ir_shift_vss.png), against 4.14 mW and 0.55 mV (0.078%) for the functional workload.
+A third run of the shift variant with the corrected pending list was started and is recorded in the table of runs
+only if it finished before this pass was committed.
