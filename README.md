@@ -8,7 +8,7 @@ The picture is the placed top of runs/top_pass1: two columns of four tiles (beig
 
 ## Status
 
-Nothing is signed off. The tile is routed to GDS and its sign-off runs fail on slew, gate simulation and shift-mode power. The top is placed and scan-stitched but not routed: its global route still overflows. The figures below come from the runs named in the last column, at commit `COMMIT`.
+Nothing is signed off. The tile is routed to GDS, and its functional sign-off run is SIGNOFF OPEN: 25 checks pass, and 37 pins over the slew limit and the unrecorded figures are open. The top is placed and scan-stitched but not routed, because its global route still overflows, so the top has no sign-off run yet and no GDS. The figures below come from the runs named in the last column, at commit `COMMIT`.
 
 | Target (the specification's) | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -28,11 +28,12 @@ Nothing is signed off. The tile is routed to GDS and its sign-off runs fail on s
 | Hold buffers | under 8% of cell area in each mode | tile 2.53% func, 0 shift, 0.01% capture; top not repaired yet | tile pass 1 |
 | Tile clock tree | skew and insertion delay recorded | 224 ps insertion, 27 ps skew (SS) | tile pass 1, sign-off |
 | Static IR drop, functional workload | tile 0.6%, top 1.8% | tile 0.078% at 4.14 mW; top not routed | tile pass 1, sign-off |
-| Static IR drop, shift workload | tile 0.6%, top 1.8% | not measured: the shift workload stops on the tile netlist | tile pass 1 |
-| Tile DRC and LVS | no error | pass | tile pass 1, sign-off shift variant |
+| Static IR drop, shift workload | tile 0.6%, top 1.8% | tile 0.06% at 1.98 mW; top not routed | tile pass 1, sign-off shift variant |
+| Tile DRC and LVS | no error | pass | tile pass 1, sign-off |
+| Gate simulation of the tile | every run passes | pass, synthesized and routed netlists, four starts | tile pass 1, sign-off |
 | Slew at SS | 320 ps | tile: 37 pins on 3 nets, worst 339 ps (miss) | tile pass 1, sign-off |
 | Scan chains | balanced within 5% | tile 4 chains of 946 to 947 flops; top 32 chains of 1,136 to 1,138 with 64 lockup latches | tile and top pass 1 |
-| Scan shift through every chain | pattern carried | tile final netlist: pass; top: see runs/README.rst | `checks/scan_shift.py` |
+| Scan shift through every chain | pattern carried | tile routed netlist: pass (4 chains); placed top with routed tiles: pass (32 chains) | `checks/scan_shift.py` |
 | Line and branch coverage | 90% | 100% and 100% at both levels | `signoff run --only coverage` |
 | Mutants caught | 26 of 30 and 14 of 20 control | top 29/30 and 19/20, tile 30/30 and 18/20 | `signoff run --only mutants` |
 
