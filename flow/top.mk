@@ -108,7 +108,7 @@ $(TOP_BUILD)/3_3_place.def: $(TOP_BUILD)/3_3_place.odb $(TOP_SCRIPTS)/report.tcl
 	@$(call top_run,$(TOP_OPENROAD) $(TOP_SCRIPTS)/report.tcl,3_4_report)
 $(TOP_BUILD)/3_3_place.png: $(TOP_BUILD)/3_3_place.def $(TOP_SCRIPTS)/picture.py $(TOP_SCRIPTS)/congestion.py
 	@$(call top_run,$(TOP_PYTHON_OPENROAD) $(TOP_SCRIPTS)/picture.py $(TOP_BUILD)/3_3_place.odb $@,picture)
-	@$(call top_run,$(TOP_PYTHON_OPENROAD) $(TOP_SCRIPTS)/congestion.py $(TOP_BUILD)/3_3_place_grt.odb $(TOP_BUILD)/3_3_place_congestion.png $(TOP_BUILD)/logs/3_4_report.log $(TOP_BUILD)/reports/3_3_place_overflow.txt,congestion)
+	@$(call top_run,$(TOP_PYTHON_OPENROAD) $(TOP_SCRIPTS)/congestion.py $(TOP_BUILD)/3_3_place_grt.odb $(TOP_BUILD)/3_3_place_congestion.png $(TOP_BUILD)/logs/3_4_report.log $(TOP_BUILD)/reports/3_3_place_overflow.txt $(TOP_BUILD)/reports/3_3_place_congestion.rpt,congestion)
 	@cat $(TOP_BUILD)/reports/3_3_place_overflow.txt
 top-place: $(TOP_BUILD)/3_3_place.odb $(TOP_BUILD)/3_3_place.def $(TOP_BUILD)/3_3_place.png
 

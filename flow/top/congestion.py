@@ -8,7 +8,7 @@ import zlib
 
 from openroad import Design, Tech
 
-database, picture, log, table = sys.argv[1:5]
+database, picture, log, table, violations = sys.argv[1:6]
 gcell_um = 2.16
 pixels_per_gcell = 4
 pitches = {"M2": 0.036, "M3": 0.036, "M4": 0.048, "M5": 0.048, "M6": 0.064, "M7": 0.064}
@@ -68,7 +68,38 @@ for layer in pitches:
           f"gcells over 90%: {sum(value > 0.9 for value in values)}")
 
 
-# White at no use, through yellow at half to red at full use and beyond; tiles outlined in grey
+# Sum the router's overflow by area, and mark every gcell that holds some of it
+tiles = [inst.getBBox() for inst in block.getInsts() if inst.getMaster().isBlock()]
+south_top = min(box.yMin() for box in tiles) / dbu
+north_bottom = max(box.yMax() for box in tiles) / dbu
+spine_left = max(box.xMax() for box in tiles if box.xMin() < die.dx() / 2) / dbu
+spine_right = min(box.xMin() for box in tiles if box.xMin() > die.dx() / 2) / dbu
+areas = {"south band": 0, "north band": 0, "spine": 0, "tiles and channels": 0}
+blocked = 0
+overflow = set()
+pattern = re.compile(r"violation type: (\w+) congestion\s+srcs:.*?\s+comment: capacity:(\d+) usage:(\d+) "
+                     r"overflow:(\d+)\s+bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", re.S)
+entries = pattern.findall(open(violations).read())
+if open(violations).read().count("violation type:") != len(entries):
+    sys.exit(f"congestion: unparsed entries in {violations}")
+for kind, capacity, usage, excess, x0, y0, x1, y1 in entries:
+    x, y = (float(x0) + float(x1)) / 2, (float(y0) + float(y1)) / 2
+    if y < south_top:
+        area = "south band"
+    elif y > north_bottom:
+        area = "north band"
+    elif spine_left < x < spine_right:
+        area = "spine"
+    else:
+        area = "tiles and channels"
+    areas[area] += int(excess)
+    blocked += int(excess) if capacity == "0" else 0
+    overflow.add((int(y / gcell_um), int(x / gcell_um)))
+print("congestion: router overflow by area, " + ", ".join(f"{area} {value}" for area, value in areas.items())
+      + f", {blocked} of it in gcells without capacity")
+
+
+# White at no use, through yellow at half to red at full use and beyond; router overflow in blue; tiles in grey
 def colour(value):
     value = min(value, 1.0)
     if value < 0.5:
@@ -76,7 +107,8 @@ def colour(value):
     return (255, int(255 * (2 - 2 * value)), 0)
 
 
-image = [[colour(use[row][column]) for column in range(columns)] for row in range(rows)]
+image = [[(0, 0, 200) if (row, column) in overflow else colour(use[row][column]) for column in range(columns)]
+         for row in range(rows)]
 for inst in block.getInsts():
     if inst.getMaster().isBlock():
         box = inst.getBBox()

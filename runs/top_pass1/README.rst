@@ -130,17 +130,81 @@ M7     428,563   107,539   25.1%     0 / 2 / 15
 Total  3,460,163 1,608,385 46.5%     20 / 12 / 9,559
 ====== ========= ========= ========= ==================================
 
-``mce_top_run_c_congestion.png`` (``flow/top/congestion.py``, 2.16 um gcells, each gcell coloured by its
-busiest layer, white to yellow at half use to red at full use, tiles outlined) shows the whole spine at or
-over capacity, and the bands light. The overflow sits on the horizontal layers inside the spine (M2, M4, M6),
-where the buses turn into the tiles' pin edges and every repair and link-select cell lies, while M7 over the
-tiles carries a quarter of its tracks. The spine is not routable as placed, so detailed routing was not
-started. The congestion of runs A and B was not kept: both global routes were stopped before they finished.
+``mce_top_run_c_congestion.png`` (``flow/top/congestion.py``, 2.16 um gcells) colours each gcell by the guides
+of its busiest layer against that layer's raw tracks, white to yellow at half use to red at full use, and marks
+in blue every gcell where the router's congestion report (``reports/3_3_place_congestion.rpt``) lists overflow.
+The tiles are outlined in grey. The red spine shows dense guides, but the router finds only 9 overflow there.
+The map was regenerated from run C's global route after the overflow marks were added.
 
 ``mce_top_run_c_placed.png`` and ``mce_top_run_b_placed.png`` (``flow/top/picture.py``, drawn from the
 database because KLayout's image export fails on this machine) show the tiles in beige, each unit's cells in
 its own colour with its region outlined, shared and repair cells in grey, and the scan latches and scan-only
-flops in black. Both pictures and the congestion map are generated files.
+flops in black. The placement pictures and the congestion maps are generated files.
+
+Cause of the overflow
+---------------------
+
+The router's congestion report places run C's overflow by area as follows (``flow/top/congestion.py``):
+
+================== ========= ============================================
+Area               Overflow  Where
+================== ========= ============================================
+South band         4,033     horizontal, x = 30 to 70 um and 110 to 150 um
+Tiles and channels 5,301     5,137 in gcells with no capacity
+North band         216       beside the spine edges
+Spine              9
+================== ========= ============================================
+
+The tile's abstract blocks M1 to M6 over its whole outline, and M8 and M9 carry the grid, so a gcell over a tile
+has no horizontal layer at all and only M7 for vertical wires. Of the overflow over tiles and channels, 3,969
+of 4,132 horizontal and 1,168 of 1,169 vertical sit in such gcells, over the southern part of tiles 0 and 4. They are
+detours out of the south band, which is 10.26 um tall and full. M7 reads 25% used because most of it lies over
+the tiles, where a wire cannot turn, so it is not spare capacity for the spine.
+
+The band's cells (921 um2 in run C) are spread at 40% to 60% density over its whole 189 um width, because
+the ``south`` region spans the die. The ``u_ingress`` cells gather at its ends (221 cells at x = 0 to 20 um,
+236 and 235 in each 20 um from x = 140 to 180 um), under the tiles and far from the spine foot, so every
+ingress bit that they send up the spine first runs tens of microns along the band. Run D's placement shows
+the same spread.
+
+Run D: parser pins over the spine
+---------------------------------
+
+Run D tested one cause read from run C's map: the parser pins spread over 60 um on each side of the centre.
+It placed each link's 274 pins within its own half of the spine (x = 69.7 to 92.8 um and 96.9 to 120.0 um),
+the register and scan pins beside them, and ran the whole flow from the floorplan (``make top-floorplan
+top-place``, 8 threads on 8 pinned cores, 22 minutes for placement and report). The global route used the
+same settings as run C (three rounds of rip-up, M2 to M7, 25% adjustment on every layer).
+
+============================ =========== ===========
+Figure (3_3_place, SS)       Run C       Run D
+============================ =========== ===========
+M2 overflow                  4,737       8,916
+M3 overflow                  968         4,530
+M4 overflow                  2,579       3,206
+M5 overflow                  193         368
+M6 overflow                  1,067       1,177
+M7 overflow                  15          17
+Total overflow               9,559       18,214
+South band                   4,033       5,257
+Tiles and channels           5,301       12,782
+Worst setup slack            0.0 ps      -26.1 ps
+Total negative slack         0.0 ps      -30.0 ps
+Worst hold slack             15.1 ps     8.7 ps
+============================ =========== ===========
+
+The overflow doubled (``mce_top_run_d_congestion.png``), mostly over tile 4 beside the spine foot, because the
+band's cells stayed spread over the die width while their pins now all met at the foot. The pin change was
+therefore not kept, and ``flow/top/floorplan.py`` still places the parser pins as in run C. The build folder
+holds run D's databases until the next top floorplan run. Run D's worst setup path ends at
+``g_row[0].u_copy_merge.east_grant``, and two endpoints fail.
+
+The fix follows from the band's layout rather than from the router's settings. The south band's cells need
+to sit at the spine foot, and at their present area that needs a taller band under the spine (the foot's rows
+cover about 520 um2 at 10.26 um, against 921 um2 of cells). This changes the die height and was not run.
+Global-route layer adjustments were not changed, because they would move the figures without moving the
+wires out of the band, and no density cap or padding was tried in the spine, where the router finds only 9 to
+32 overflow.
 
 Scan chains
 -----------
@@ -181,9 +245,9 @@ The chain checks were run as follows:
 Not done or not checked
 -----------------------
 
-- Global routing overflows (9,559 after three rounds, mostly M2 and M4 in the spine), so the placement is not
-  ready for detailed routing. The spine needs its bus turns moved onto M7 over the tiles (a layer assignment or
-  a wider spine), and its cell density lowered.
+- Global routing overflows (9,559 after three rounds in run C, in the south band and in detours over tiles 0
+  and 4), so the placement is not ready for detailed routing, and detailed routing was not started. A south
+  band gathered at the spine foot, with the die height that it needs, has not been run.
 - The shift simulation of run C's chains (``checks/scan_shift.py`` on ``3_2_scan.odb`` with the routed tile)
   was still running when this record was written; the figures above come from run A's chains of the same
   construction with the tile's placed database.
