@@ -14,6 +14,7 @@ tile pass 1, run C   signed off     +20.0    0          +9.3     0 (M2 to M6)   
 top pass 1, run A    placed         -116.6   -477.1     -        stopped         -         -          top_pass1/
 top pass 1, run B    placed         -105.1   -117.5     -        stopped         -         -          top_pass1/
 top pass 1, run C    placed         0.0      0          +15.1 *  9,559           -         5,165.3    top_pass1/
+top pass 1, run D    placed         -26.1    -30.0      +8.7 *   18,214          -         -          top_pass1/
 ==================== ============== ======== ========== ======== =============== ========= ========== ==============
 
 \* with ideal clocks, before the clock tree. The tile's pass 1 figures are sign-off's, on the routed and extracted
