@@ -177,5 +177,6 @@ shift   SIGNOFF FAIL, 23 checks passed     power and ir failed only on their now
 Gate simulation passed in both (24 of 24 items: every run on the synthesized and the routed netlist from all four
 starts). The shift workload gave 1.98 mW and a worst drop of 0.43 mV (0.06%) on VDD and 0.37 mV (0.05%) on VSS
 (tile_ir_shift_vdd.png, tile_ir_shift_vss.png), against 4.14 mW and 0.55 mV (0.078%) for the functional workload.
-A third run of the shift variant with the corrected pending list was started and is recorded in the table of runs
-only if it finished before this pass was committed.
+A third run of the shift variant with the corrected pending list (``signoff run signoff/mce_tile.toml -D
+variant=shift -j 6 --out build/signoff/mce_tile-shift2``) ended SIGNOFF OPEN with 25 checks passed, power and ir
+among them, and electrical and record open, like the functional run.

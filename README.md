@@ -8,7 +8,7 @@ The picture is the placed top of runs/top_pass1: two columns of four tiles (beig
 
 ## Status
 
-Nothing is signed off. The tile is routed to GDS, and its functional sign-off run is SIGNOFF OPEN: 25 checks pass, and 37 pins over the slew limit and the unrecorded figures are open. The top is placed and scan-stitched but not routed, because its global route still overflows, so the top has no sign-off run yet and no GDS. The figures below come from the runs named in the last column, recorded in runs/. They were made on the RTL of commit `b7dc2bc` (its last change), the tile flow of commit `859db6a` and the top flow of commit `01a6ce0`; the bench, coverage and mutant figures on the testbench of commit `a00ce74`.
+Nothing is signed off. The tile is routed to GDS, and both of its sign-off variants (func and shift) are SIGNOFF OPEN: 25 checks pass in each, and 37 pins over the slew limit and the unrecorded figures are open. The top is placed and scan-stitched but not routed, because its global route still overflows, so the top has no sign-off run yet and no GDS. The figures below come from the runs named in the last column, recorded in runs/. They were made on the RTL of commit `b7dc2bc` (its last change), the tile flow of commit `859db6a` and the top flow of commit `01a6ce0`; the bench, coverage and mutant figures on the testbench of commit `a00ce74`.
 
 | Target (the specification's) | Limit | Measured | Run |
 | --- | --- | --- | --- |
