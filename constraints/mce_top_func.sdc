@@ -28,13 +28,10 @@ set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
 # No hold check on the return crossing either
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
 
-# Scan chains
-# The synthesized netlist has no chains yet (its scan inputs are open and it has no lockup latches), so these exceptions are made only once the chains are stitched.
+# Lockup latches
+# The synthesized netlist has no lockup latches yet, so the exception is made only once the chains are stitched.
+# Scan ports that meet a clk_reg flop at a chain's end keep the handshake bound above.
 if {[llength [all_registers -level_sensitive]] > 0} {
-  # scan_en is held low, so a scan input that enters a clk_reg flop reaches only its scan input, and a clk_reg flop at the end of a chain drives scan_out, which nothing observes in this mode. The handshake bound above would time both against the core clock's port budget. The shift and capture modes time these paths.
-  set_false_path -from [get_ports {scan_in[*]}] -to [get_clocks clk_reg]
-  # The chain's end towards scan_out, as above
-  set_false_path -from [get_clocks clk_reg] -to [get_ports {scan_out[*]}]
   # Every latch in the top is a scan lockup latch, and each feeds only a scan input. scan_en is low at every edge of this mode (the testbench fails a run otherwise), so no flop takes those inputs, and shift mode times the paths. A group 2 exit latch is open while its tile's clock is high, and that clock leads the top's by the tile's insertion delay, so its hold check here failed by 150 to 230 ps on a path that carries no data in this mode.
   set_false_path -hold -from [all_registers -level_sensitive]
 }

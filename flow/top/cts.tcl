@@ -216,10 +216,13 @@ set insertion [view_insertion $::env(TOP_TILE_SLOW_LIB)]
 set registers [all_registers -clock clk_core -edge_triggered -clock_pins]
 set tile_clock_pins [get_pins u_tile_*/clk]
 
-# Put a buffer in front of a load pin
-proc pad_pin {iterm name master} {
+# Put a buffer in front of a load pin, beside the load or at a given place
+proc pad_pin {iterm name master {point {}}} {
   global block
   lassign [[$iterm getInst] getLocation] x y
+  if {$point ne ""} {
+    lassign $point x y
+  }
   set pad [odb::dbInst_create $block $master $name]
   $pad setLocation $x $y
   $pad setPlacementStatus PLACED
@@ -231,6 +234,16 @@ proc pad_pin {iterm name master} {
   [$pad findITerm Y] connect $net
 }
 
+# Place of a port's pin, a row inside the core
+proc port_location {port} {
+  global block
+  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 2000)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 1000)}]
+  return [list $x $y]
+}
+
 # Name each tile's leaf buffer
 proc leaf_of {name} {
   global block
@@ -238,14 +251,17 @@ proc leaf_of {name} {
   return [expr {$leaf eq "NULL" ? [$block findInst clk_core_${name}_leaf] : $leaf}]
 }
 
-# Delay any tile's clock pin that leads the latest one, by buffers behind its leaf
+# Delay any tile's clock pin that leads the latest one, by buffers behind its leaf. A pad adds about 18 ps, so
+# only a pin that leads by more than two thirds of that is padded; at 8 ps the rounds padded the same pins back and
+# forth, and the last round left tile 0 18 ps behind the others (run G).
 set pad_master [$db findMaster BUFx2_ASAP7_75t_L]
+set pad_tolerance 12
 for {set round 0} {$round < 8} {incr round} {
   estimate_parasitics -placement
   set latest [tcl::mathfunc::max {*}[lmap pin $tile_clock_pins {get_property $pin arrival_max_rise}]]
   set padded 0
   foreach pin $tile_clock_pins {
-    if {[get_property $pin arrival_max_rise] >= $latest - 8} {
+    if {[get_property $pin arrival_max_rise] >= $latest - $pad_tolerance} {
       continue
     }
     set name [get_full_name [get_cells -of_objects $pin]]
@@ -263,6 +279,7 @@ for {set round 0} {$round < 8} {incr round} {
 # test clocks too.
 set delay_master [$db findMaster BUFx4f_ASAP7_75t_L]
 set port_net [[$block findBTerm clk_core] getNet]
+set port_point [port_location clk_core]
 set steps 0
 while {1} {
   estimate_parasitics -placement
@@ -277,7 +294,7 @@ while {1} {
   if {$lead < $insertion} {
     foreach load [$port_net getITerms] {
       if {![string match *_tiles_root [[$load getInst] getName]]} {
-        pad_pin $load clk_core_registers_delay_$steps $delay_master
+        pad_pin $load clk_core_registers_delay_$steps $delay_master $port_point
       }
     }
   } else {
@@ -288,6 +305,115 @@ while {1} {
   }
   incr steps
 }
+
+# Delay the register clock's tree at its port until its registers arrive with the core clock's. The two are
+# unrelated in the functional mode, but the tester pulses them together in shift and capture, where the scan
+# chains cross between them: 390 ps apart, those links took chains of 25 hold buffers, which then missed the
+# functional mode's crossing bound by 320 ps (run G).
+set register_port_net [[$block findBTerm clk_reg] getNet]
+set register_point [port_location clk_reg]
+set register_pins [all_registers -clock clk_reg -edge_triggered -clock_pins]
+set register_steps 0
+while {$register_steps < 40} {
+  estimate_parasitics -placement
+  set gap [expr {[mean_arrival $registers] - [mean_arrival $register_pins]}]
+  if {$gap < 12} {
+    break
+  }
+  set pad [odb::dbInst_create $block $delay_master clk_reg_delay_$register_steps]
+  $pad setLocation {*}$register_point
+  $pad setPlacementStatus PLACED
+  set pad_net [odb::dbNet_create $block clk_reg_delay_${register_steps}_net]
+  $pad_net setSigType CLOCK
+  foreach load [$register_port_net getITerms] {
+    $load disconnect
+    $load connect $pad_net
+  }
+  [$pad findITerm A] connect $register_port_net
+  [$pad findITerm Y] connect $pad_net
+  incr register_steps
+}
+puts [format "cts: clk_reg registers at %.1f ps after %d delay buffers, clk_core registers at %.1f ps" \
+  [mean_arrival $register_pins] $register_steps [mean_arrival $registers]]
+
+# Feed the clock gates of late port registers from one level higher in the tree. A gate and its own subtree
+# put its registers about 100 ps behind the others, and registers on port paths must stay within 5% of the
+# period of their mean arrival (run G: 5 of 2,273 over, by up to 108 ps).
+set register_names {}
+foreach pin $registers {
+  dict set register_names [get_full_name $pin] 1
+}
+set port_inputs [lmap port [all_inputs -no_clocks] {
+  expr {[get_full_name $port] in {scan_en test_mode rst_core_n rst_reg_n} ? [continue] : $port}
+}]
+set port_registers {}
+foreach cell [concat [get_fanout -from $port_inputs -flat -endpoints_only -only_cells] \
+    [get_fanin -to [all_outputs] -flat -startpoints_only -only_cells]] {
+  set name [get_full_name $cell]/CLK
+  if {[dict exists $register_names $name]} {
+    dict set port_registers $name 1
+  }
+}
+set port_registers [get_pins [dict keys $port_registers]]
+set hoisted {}
+for {set round 0} {$round < 2} {incr round} {
+  estimate_parasitics -placement
+  set mean [mean_arrival $port_registers]
+  set gates {}
+  foreach pin $port_registers {
+    if {[get_property $pin arrival_max_rise] <= $mean + 30} {
+      continue
+    }
+    # Walk up the tree to the clock gate that feeds this register
+    set net [[$block findITerm [get_full_name $pin]] getNet]
+    for {set level 0} {$level < 6} {incr level} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set inst [$driver getInst]
+      if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend gates $inst
+        break
+      }
+      set input [$inst findITerm A]
+      if {$input eq "NULL"} {
+        break
+      }
+      set net [$input getNet]
+    }
+  }
+  set gates [lsort -unique $gates]
+  if {[llength $gates] == 0} {
+    break
+  }
+  foreach gate $gates {
+    set clock [$gate findITerm CLK]
+    set driver [[$clock getNet] getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+      continue
+    }
+    set upper [[[$driver getInst] findITerm A] getNet]
+    if {[$upper getBTerms] ne ""} {
+      continue
+    }
+    $clock disconnect
+    $clock connect $upper
+    lappend hoisted [$gate getName]
+  }
+  puts "cts: round $round, [llength $gates] clock gates of late port registers fed one level higher"
+}
+estimate_parasitics -placement
+set mean [mean_arrival $port_registers]
+set late [llength [lmap pin $port_registers {expr {[get_property $pin arrival_max_rise] > $mean + 44 ? 1 : [continue]}}]]
+puts [format "cts: %d port registers on clk_core at a mean of %.1f ps, %d more than 44 ps behind" \
+  [llength $port_registers] $mean $late]
+detailed_placement
+
+# Repair slew and load, with the test controls free so that the clock muxes' select net is buffered too
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 estimate_parasitics -placement
 foreach pin $tile_clock_pins {

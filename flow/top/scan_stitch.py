@@ -17,6 +17,7 @@ db = block.getDb()
 dbu = block.getDbUnitsPerMicron()
 row_height = 0.27
 tile_chains = 4
+port_end = 12
 
 # Read each tile's shift phase group from the package
 package = open(os.path.join(os.path.dirname(__file__), "..", "..", "rtl", "mce_pkg.sv")).read()
@@ -141,8 +142,18 @@ for info in chain_info:
     ranked = sorted(members[chain], key=lambda flop: distance(location[flop.getName()], info["port_in"])
                     - distance(location[flop.getName()], info["port_out"]))
     half = (len(ranked) + 1) // 2
-    head = list(reversed(nearest_walk(info["tile_in_point"], ranked[:half])))
-    tail = nearest_walk(info["tile_out_point"], ranked[half:])
+
+    # Start the head on the flops nearest scan_in, and end the tail on those nearest scan_out, each group walked
+    # from its port; the rest of each segment is walked from the tile's pin. A walk from the tile's pin alone
+    # ended up to 150 um from the port, and the output missed setup by 212 ps (run G).
+    head_members = ranked[:half]
+    near_in = sorted(head_members, key=lambda flop: distance(location[flop.getName()], info["port_in"]))[:port_end]
+    head = nearest_walk(info["port_in"], near_in)
+    head += list(reversed(nearest_walk(info["tile_in_point"], [flop for flop in head_members if flop not in near_in])))
+    tail_members = ranked[half:]
+    near_out = sorted(tail_members, key=lambda flop: distance(location[flop.getName()], info["port_out"]))[:port_end]
+    tail = nearest_walk(info["tile_out_point"], [flop for flop in tail_members if flop not in near_out])
+    tail += list(reversed(nearest_walk(info["port_out"], near_out)))
 
     # Step the cells added here off the tile's pin edge into the spine
     west = info["tile"] < 4

@@ -1,0 +1,134 @@
+# Top ECO on the routed database: slew, setup and hold from the extracted wires
+
+source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] measure.tcl]
+set reports $build/reports
+set block [ord::get_db_block]
+
+# Time the functional mode on the extracted wires. SI pins keep their hold checks with scan_en at 0, so this mode
+# also holds the scan links of shift. The wires are read before the constraints, so that the port budgets take
+# their reference from the routed clock arrivals, and again after them, since the SDC sets the port loads.
+set ::clock_tree_built 1
+foreach pass {wires loads} {
+  read_spef -corner slow $::env(TOP_SPEF)
+  read_spef -corner fast $::env(TOP_SPEF)
+  if {$pass eq "wires"} {
+    read_sdc $::env(TOP_SDC)
+    set_propagated_clock [all_clocks]
+  }
+}
+puts "eco: before repair"
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -violators > $reports/5_3_eco_electrical_before.txt
+report_checks -path_delay max -format full_clock_expanded -digits 1 > $reports/5_3_eco_func_setup_before.txt
+report_checks -path_delay min -format full_clock_expanded -digits 1 > $reports/5_3_eco_func_hold_before.txt
+
+# Pins of a net with their cells' footprints and places, to find the nets that the repair touches.
+# The Vt is left out of the footprint: the kit's flavors of a cell share its pins and outline.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} footprint
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] $footprint [$inst getLocation] [$inst getOrient]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+# Note every routed net's pins and every movable cell
+array set routed {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    set routed([$net getName]) [net_pins $net]
+  }
+}
+set movable {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend movable [$inst getName] [[$inst getMaster] getName]
+  }
+}
+puts "eco: [array size routed] routed nets, [expr {[llength $movable] / 2}] movable cells"
+
+# Start an incremental global route with the first route's layer reserve
+foreach {layer adjustment} $::env(TOP_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+# Repair slew and load with a margin, since sign-off's extraction reads slews a few percent under this one
+set hold_before [hold_buffers]
+repair_design -slew_margin 10 -cap_margin 10
+puts "eco: after repair_design"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Repair setup at the slow corner, then hold at the fast one with delay cells, keeping setup
+repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns 100
+unset_dont_use {HB1xp67_ASAP7_75t_R}
+repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -max_buffer_percent 10
+puts "eco: after repair_timing"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Legalize with every cell that the repair left unchanged locked, so that only new and resized cells move
+set locked {}
+foreach {name master} $movable {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getName] eq $master} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "eco: [llength $locked] unchanged cells locked for legalization"
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# Take the wires off every net whose pins changed or moved, so that the router draws it again
+set unrouted 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[info exists routed($name)] && $routed($name) ne [net_pins $net] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr unrouted
+  }
+}
+puts "eco: wires taken off $unrouted nets"
+global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
+
+# Every net without wires must have guides for the router
+set open 0
+set unguided 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  incr open
+  if {[llength [$net getGuides]] == 0} {
+    puts "eco: no guides on [$net getName]"
+    incr unguided
+  }
+}
+puts "eco: $open nets to route, $unguided without guides"
+if {$unguided > 0} {
+  error "eco: nets without guides"
+}
+
+estimate_parasitics -global_routing
+puts "eco: after repair, new nets on global routes"
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_hold_buffers eco $hold_before
+report_cells eco
+
+write_db $build/5_3_eco_place.odb
