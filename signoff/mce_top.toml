@@ -169,3 +169,8 @@ reason = "link k carries only tiles k and 4+k, so bits 10:9 of the tile number i
 what = "unread_input"
 names = ["reg_wdata[31]", "reg_wdata[30]", "reg_wdata[29]", "reg_wdata[28]", "reg_wdata[27]", "reg_wdata[26]", "reg_wdata[25]", "reg_wdata[24]", "reg_wdata[23]", "reg_wdata[22]", "reg_wdata[21]", "reg_wdata[20]", "reg_wdata[19]", "reg_wdata[18]", "reg_wdata[17]", "reg_wdata[16]", "reg_wdata[15]", "reg_wdata[14]", "reg_wdata[13]", "reg_wdata[12]", "reg_wdata[11]", "reg_wdata[10]", "reg_wdata[9]"]
 reason = "only a port map entry stores write data, in bits 8:0; counters clear on any write and other addresses ignore it"
+
+# Faults
+[[fault]]
+patch = "tests/faults/scan_en_outside_shift.patch"
+fails = "bench"
