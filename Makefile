@@ -27,8 +27,10 @@ ci-model:
 ci-signoff-tile:
 	signoff run signoff/mce_tile.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-tile
 
+# Without a routed tile, the top's checks simulate the tile's RTL
+CI_TILE_MODEL := -D 'tile_model=rtl/tile/*.sv'
 ci-signoff-top:
-	signoff run signoff/mce_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-top
+	signoff run signoff/mce_top.toml $(CI_TILE_MODEL) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-top
 
 # Tile through global placement, held to the floorplan and scan targets
 ci-flow: tile-gpl check-floorplan-tile
@@ -39,7 +41,7 @@ ci-early-tile: tile-gpl
 # The top's synthesis report reads a tile view, and CI routes no tile, so it takes the provisional one
 ci-early-top:
 	$(MAKE) top-stub top-synth TOP_TILE_VIEW=stub
-	signoff run signoff/mce_top.toml --early build/mce_top/1_synth.v -j $(SIGNOFF_JOBS) --out build/signoff/ci-top-early
+	signoff run signoff/mce_top.toml $(CI_TILE_MODEL) --early build/mce_top/1_synth.v -j $(SIGNOFF_JOBS) --out build/signoff/ci-top-early
 
 # Sign-off of both levels: layouts to GDS, the command on every variant, then the project's own checks.
 # Each part runs even when an earlier one reports misses, and the target fails if any did.

@@ -206,4 +206,7 @@ endef
 $(foreach mode,$(TILE_MODES),$(eval $(call tile_view_rules,$(mode))))
 $(TILE)/mce_tile.lef: $(call tile_view,func,slow)
 TILE_VIEWS := $(foreach mode,$(TILE_MODES),$(foreach corner,slow typical fast,$(call tile_view,$(mode),$(corner))))
-tile-abstract: $(TILE)/mce_tile.lef $(TILE_VIEWS)
+# Netlist for the top's gate simulation, without the physical cells
+$(TILE)/mce_tile_model.v: $(TILE)/6_final.odb $(TILE_SCRIPTS)/sim_model.py
+	@python3 $(TILE_SCRIPTS)/sim_model.py $(TILE)/6_final.v $@
+tile-abstract: $(TILE)/mce_tile.lef $(TILE_VIEWS) $(TILE)/mce_tile_model.v

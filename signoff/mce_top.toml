@@ -10,6 +10,7 @@ related_clocks = [["clk_core", "clk_reg", "clk_shift_1", "clk_shift_2", "clk_shi
 
 # func or shift: the variants differ only in the mode and workload that set power and IR drop
 [vars]
+tile_model = "build/mce_tile/mce_tile_model.v"
 variant = "func"
 
 [files]
@@ -36,7 +37,11 @@ name = "mce_tile"
 lef = "build/mce_tile/mce_tile.lef"
 gds = "build/mce_tile/6_final.gds"
 lib = { slow = "build/mce_tile/mce_tile_slow.lib", fast = "build/mce_tile/mce_tile_fast.lib", typical = "build/mce_tile/mce_tile_typical.lib" }
-model = ["rtl/mce_pkg.sv", "rtl/lib/mce_clock_gate.sv", "rtl/tile/mce_field_extractor.sv", "rtl/tile/mce_offset_decoder.sv", "rtl/tile/mce_copy_scheduler.sv", "rtl/tile/mce_rewrite_crossbar.sv", "rtl/tile/mce_tile.sv"]
+# The tile is simulated as its routed netlist, whose scan chains the top's chains pass through; its RTL has none.
+# Checks without a layout (CI) take the RTL instead: -D tile_model=rtl/tile/*.sv
+model = ["rtl/mce_pkg.sv", "rtl/lib/mce_clock_gate.sv", "$tile_model"]
+# Each variant counts the tiles' power from the tile's run of the same variant
+report = "build/signoff/mce_tile-$variant/report.json"
 
 # Clock, reset and test ports
 [[timing.port]]
