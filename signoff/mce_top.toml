@@ -179,3 +179,6 @@ reason = "only a port map entry stores write data, in bits 8:0; counters clear o
 [[fault]]
 patch = "tests/faults/scan_en_outside_shift.patch"
 fails = "bench"
+[[fault]]
+patch = "tests/faults/scan_en_in_functional_mode.patch"
+fails = "bench"
