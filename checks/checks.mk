@@ -41,13 +41,17 @@ check-capture-tile:
 check-capture-top:
 	python3 checks/scan_capture.py top $(CHECK_TOP_DB) --tile $(CHECK_TILE_DB)
 
+# CHECK_OUT moves the work folders out of build/checks, CHECK_THREADS sets each timing session's threads
 check-clock:
-	python3 checks/clock_tree.py tile --database $(CHECK_TILE_DB); tile=$$?; \
-	python3 checks/clock_tree.py top --tile-run $(CHECK_TILE_RUN) --top-run $(CHECK_TOP_RUN); top=$$?; \
+	python3 checks/clock_tree.py tile --database $(CHECK_TILE_DB) --threads $(or $(CHECK_THREADS),2) \
+	  $(if $(CHECK_OUT),--out $(CHECK_OUT)/clock_tile); tile=$$?; \
+	python3 checks/clock_tree.py top --tile-run $(CHECK_TILE_RUN) --top-run $(CHECK_TOP_RUN) --threads $(or $(CHECK_THREADS),2) \
+	  $(if $(CHECK_OUT),--out $(CHECK_OUT)/clock_top); top=$$?; \
 	exit $$(( tile || top ))
 
 check-flat:
-	python3 checks/flat_timing.py --tile-run $(CHECK_TILE_RUN) --top-run $(CHECK_TOP_RUN)
+	python3 checks/flat_timing.py --tile-run $(CHECK_TILE_RUN) --top-run $(CHECK_TOP_RUN) --threads $(or $(CHECK_THREADS),2) \
+	  $(if $(CHECK_OUT),--out $(CHECK_OUT)/flat_timing)
 
 check-selftest:
 	python3 checks/selftest.py

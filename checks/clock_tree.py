@@ -24,6 +24,7 @@ parser.add_argument("--tile-run", default="build/signoff/mce_tile-func",
                     help="top: the tile's sign-off output, holding layout/final.v and parasitics/CORNER.spef")
 parser.add_argument("--top-run", default="build/signoff/mce_top-func", help="top: the top's sign-off output, alike")
 parser.add_argument("--out", help="work folder (default build/checks/clock_LEVEL)")
+parser.add_argument("--threads", type=int, default=2, help="threads of each timing session")
 args = parser.parse_args()
 
 check = Check(f"clock-tree-{args.level}")
@@ -116,7 +117,7 @@ if args.level == "tile":
                                  "report_cells port [lindex [boundary [get_ports {in_* out_grant}] "
                                  "[get_ports {out_* in_credit stat_malformed}]] 0]",
                                  "report_clock_latency", "report_clock_skew", "puts done"]) + "\n")
-    code, log = run(check, ["openroad", "-no_init", "-no_splash", "-exit", "-threads", "2", script], out / "tile.log",
+    code, log = run(check, ["openroad", "-no_init", "-no_splash", "-exit", "-threads", args.threads, script], out / "tile.log",
                     1800, cwd=ROOT)
     tree = re.search(r"^tree_cells\t(\d+)$", log, re.M)
     if code != 0 or tree is None or not re.search(r"^done$", log, re.M):
@@ -164,7 +165,7 @@ for corner, role in CORNERS.items():
                   f"report_cells {tile}_tile $inside", f"report_cells {tile}_top $outside"]
     lines += ["report_clock_latency", "report_clock_skew", "puts done"]
     script.write_text("\n".join(lines) + "\n")
-    code, log = run(check, ["sta", "-no_init", "-no_splash", "-threads", "2", "-exit", script], out / f"top_{corner}.log",
+    code, log = run(check, ["sta", "-no_init", "-no_splash", "-threads", args.threads, "-exit", script], out / f"top_{corner}.log",
                     3600, cwd=ROOT)
     if code != 0 or not re.search(r"^done$", log, re.M):
         check.cannot_run(f"sta stopped at {corner} (see {out / ('top_' + corner + '.log')})")

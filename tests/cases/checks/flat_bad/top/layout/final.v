@@ -1,6 +1,8 @@
 // Top around one two-register tile, for the flat timing and clock checks
-module mce_top (clk_core, pl0_valid, qm0_valid);
+// The spare input loads nothing, so it has no parasitics
+module mce_top (clk_core, pl0_valid, spare_in, qm0_valid);
   input clk_core;
+  input spare_in;
   input pl0_valid;
   output qm0_valid;
   wire launched;
