@@ -365,8 +365,11 @@ for {set round 0} {$round < 2} {incr round} {
       continue
     }
     # Walk up the tree to the clock gate that feeds this register
-    set net [[$block findITerm [get_full_name $pin]] getNet]
+    set net [[sta::sta_to_db_pin $pin] getNet]
     for {set level 0} {$level < 6} {incr level} {
+      if {$net eq "NULL"} {
+        break
+      }
       set driver [$net getFirstOutput]
       if {$driver eq "NULL"} {
         break
@@ -394,7 +397,7 @@ for {set round 0} {$round < 2} {incr round} {
       continue
     }
     set upper [[[$driver getInst] findITerm A] getNet]
-    if {[$upper getBTerms] ne ""} {
+    if {$upper eq "NULL" || [$upper getBTerms] ne ""} {
       continue
     }
     $clock disconnect
