@@ -24,6 +24,7 @@ work.mkdir(parents=True, exist_ok=True)
 planted = work / "floorplan_bad.odb"
 planted_top = work / "top_bad.odb"
 flat = CASES / "flat_bad"
+unannotated = CASES / "flat_unannotated"
 
 # Each case: name, commands (the last one is the check), rows that must fail, rows that must pass
 cases = [
@@ -58,6 +59,11 @@ cases = [
     ("flat_timing", [["python3", "checks/flat_timing.py", "--tile-run", flat / "tile", "--top-run", flat / "top",
                       "--constraints", f"{flat}/mce_top_{{mode}}.sdc", "--modes", "func", "--out", work / "flat"]],
      [r"func SS worst setup slack", r"func FF worst setup slack"], [r"func SS drivers without parasitics"]),
+    ("flat_timing_parasitics", [["python3", "checks/flat_timing.py", "--tile-run", unannotated / "tile",
+                                 "--top-run", unannotated / "top", "--constraints", f"{unannotated}/mce_top_{{mode}}.sdc",
+                                 "--modes", "func", "--out", work / "flat_unannotated"]],
+     [r"func SS warnings while reading parasitics", r"func SS drivers without parasitics on a net with a load",
+      r"func SS partly annotated drivers"], [r"func SS worst setup slack"]),
 ]
 
 check = Check("selftest")
