@@ -473,6 +473,14 @@ The tile's grid is M1 and M2 rails with M5 and M6 straps, and its supply pins ar
 is an M8 and M9 mesh aligned with the bump array, with via stacks through M7 onto every tile M6 strap that it
 crosses and onto the spine's own M5 and M6 straps. M7 carries only the grid's via landings.
 
+Each rail has an M8 strap of 0.64 um and an M9 strap of 1.5 um every 5 um, so a 20 um bump pad covers four or
+five M9 straps of its rail. The spine's M6 strap pairs sit between the M8 straps, so that every crossing of an
+M5 and an M8 strap of one rail gets its via stack. With the M6 pairs on their own 5.4 um pitch, an M6 strap of
+the other rail lay under the M8 strap at about half of the crossings, the stacks there were left out, and bands
+of the spine 40 um tall were fed through the 0.12 um M5 straps alone (4.14% of drop in top pass 2, run G). The
+stack widths keep each via landing within the layer's maximum width: 0.624 um on M6, and 0.630 um on M7 over the
+tiles, where each stack has four columns of cuts.
+
 Bumps sit on a 50 um array with VDD and VSS alternating in both directions, so the nearest bumps of one rail are
 70.7 um apart on the diagonal. Each bump is modelled as the M9 strap points inside a 20 um square pad centred on
 it, and nothing else feeds the grid. On the die of 189.648 x 333.720 um (top pass 2, run G) the array, centred on the die, puts 12
@@ -531,6 +539,12 @@ hold                   at least 10 ps of hold slack in the tile's own run, becau
 
 Clock uncertainty is 25 ps for setup and 8 ps for hold. Setup is timed at the slow corner (SS, 0.63 V, 100 C)
 with OCV, and hold at the fast corner as well. Flat timing across both levels is the final judge.
+
+``clk_reg`` is asynchronous to ``clk_core`` in functional mode, but the tester pulses both together in shift
+and capture, and the scan chains cross between their registers. The top's tree therefore delays ``clk_reg`` at
+its port until its registers arrive with those of ``clk_core``. Without that, the two trees stood 390 ps apart,
+the hold repair of the test modes put chains of 25 delay cells on the crossing links, and those missed the
+functional mode's one-period crossing bound by 320 ps (top pass 2, run G).
 
 In shift mode the hold risk is at the fast corner on the Q to SI paths inside each group, a few picoseconds of
 data delay against the skew of the tree. Each level keeps its hold buffers under 8% of its cell area in each

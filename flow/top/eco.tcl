@@ -55,11 +55,94 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [array size routed] routed nets, [expr {[llength $movable] / 2}] movable cells"
 
+# Remove the input buffers of clock ports that the tiles' trees bypass, which drive nothing
+set removed 0
+foreach port [get_ports clk_*] {
+  foreach load [[[sta::sta_to_db_port $port] getNet] getITerms] {
+    set inst [$load getInst]
+    set output [$inst findITerm Y]
+    if {![string match BUF* [[$inst getMaster] getName]] || $output eq "NULL"} {
+      continue
+    }
+    set net [$output getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] <= 1} {
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+    }
+  }
+}
+puts "eco: $removed clock port buffers without loads removed"
+
 # Start an incremental global route with the first route's layer reserve
 foreach {layer adjustment} $::env(TOP_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
+
+# Feed the clock gates of late port registers from one level higher in the tree, as after the clock tree,
+# now that the routed clock wires show which registers are late
+set registers [all_registers -clock clk_core -edge_triggered -clock_pins]
+set register_names {}
+foreach pin $registers {
+  dict set register_names [get_full_name $pin] 1
+}
+set port_inputs [lmap port [all_inputs -no_clocks] {
+  expr {[get_full_name $port] in {scan_en test_mode rst_core_n rst_reg_n} ? [continue] : $port}
+}]
+set port_registers {}
+foreach cell [concat [get_fanout -from $port_inputs -flat -endpoints_only -only_cells] \
+    [get_fanin -to [all_outputs] -flat -startpoints_only -only_cells]] {
+  set name [get_full_name $cell]/CLK
+  if {[dict exists $register_names $name]} {
+    dict set port_registers $name 1
+  }
+}
+set port_registers [get_pins [dict keys $port_registers]]
+set mean [mean_arrival $port_registers]
+set gates {}
+foreach pin $port_registers {
+  if {[get_property $pin arrival_max_rise] <= $mean + 30} {
+    continue
+  }
+  puts [format "eco: port register %s at %.1f ps, mean %.1f ps" [get_full_name $pin] [get_property $pin arrival_max_rise] $mean]
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  for {set level 0} {$level < 6 && $net ne "NULL"} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates $inst
+      break
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+}
+set hoisted 0
+foreach gate [lsort -unique $gates] {
+  set clock [$gate findITerm CLK]
+  set driver [[$clock getNet] getFirstOutput]
+  if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+    continue
+  }
+  set upper [[[$driver getInst] findITerm A] getNet]
+  if {$upper eq "NULL" || [$upper getBTerms] ne ""} {
+    continue
+  }
+  $clock disconnect
+  $clock connect $upper
+  incr hoisted
+}
+puts [format "eco: %d port registers at a mean of %.1f ps, %d clock gates of late ones fed one level higher" \
+  [llength $port_registers] $mean $hoisted]
 
 # Repair slew and load with a margin, since sign-off's extraction reads slews a few percent under this one
 set hold_before [hold_buffers]
