@@ -60,9 +60,30 @@ def connect(iterm, net):
     iterm.connect(net)
 
 
+def clock_port(flop):
+    """The clock port that reaches a flop through buffers and clock gates."""
+    net = flop.findITerm("CLK").getNet()
+    for _ in range(8):
+        if net is None:
+            return None
+        if net.getBTerms():
+            return net.getBTerms()[0].getName()
+        driver = net.getFirstOutput()
+        if driver is None:
+            return None
+        inst = driver.getInst()
+        clock_pin = inst.findITerm("CLK" if inst.getMaster().getName().startswith("ICG") else "A")
+        if clock_pin is None:
+            return None
+        net = clock_pin.getNet()
+    return None
+
+
 clock_core = block.findBTerm("clk_core").getNet()
 scan_enable = block.findBTerm("scan_en").getNet()
 location = {flop.getName(): centre(flop.getBBox()) for flop in flops}
+core_flops = {flop.getName() for flop in flops if clock_port(flop) == "clk_core"}
+print(f"scan_stitch: {len(core_flops)} of {len(flops)} top scan flops on clk_core")
 
 # Describe each chain: its tile chain's pins, its ports and the tile's phase group
 chain_info = []
@@ -146,12 +167,16 @@ for info in chain_info:
     # Start the head on the flops nearest scan_in, and end the tail on those nearest scan_out, each group walked
     # from its port; the rest of each segment is walked from the tile's pin. A walk from the tile's pin alone
     # ended up to 150 um from the port, and the output missed setup by 212 ps (run G).
+    # Only clk_core flops stand at the ports, since the scan ports are timed on clk_core in every mode and a
+    # clk_reg flop there made a crossing that no bound of one period can hold (run H, from scan_in[4]).
     head_members = ranked[:half]
-    near_in = sorted(head_members, key=lambda flop: distance(location[flop.getName()], info["port_in"]))[:port_end]
+    near_in = sorted([flop for flop in head_members if flop.getName() in core_flops],
+                     key=lambda flop: distance(location[flop.getName()], info["port_in"]))[:port_end]
     head = nearest_walk(info["port_in"], near_in)
     head += list(reversed(nearest_walk(info["tile_in_point"], [flop for flop in head_members if flop not in near_in])))
     tail_members = ranked[half:]
-    near_out = sorted(tail_members, key=lambda flop: distance(location[flop.getName()], info["port_out"]))[:port_end]
+    near_out = sorted([flop for flop in tail_members if flop.getName() in core_flops],
+                      key=lambda flop: distance(location[flop.getName()], info["port_out"]))[:port_end]
     tail = nearest_walk(info["tile_out_point"], [flop for flop in tail_members if flop not in near_out])
     tail += list(reversed(nearest_walk(info["port_out"], near_out)))
 
