@@ -23,22 +23,15 @@ report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
 
-# Repair slew, setup and hold on the global routes, rerouting the changed nets as the repair goes
+# Repair on the routes is left to an ECO on the routed database, which times the extracted wires. repair_design
+# on global-route parasitics with incremental routing was still on its first pass over 36,639 nets after 6
+# minutes here (runs G and I), single-threaded, where the ECO's repair took 3 minutes.
 set hold_before [hold_buffers]
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-puts "grt: after repair_design"
-report_worst_slack -max -digits 1
-repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns 100
-unset_dont_use {HB1xp67_ASAP7_75t_R}
-repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -max_buffer_percent 10
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_1_grt_repair_congestion.rpt
 check_placement -verbose
 global_connect
 
 estimate_parasitics -global_routing
-puts "grt: routed and repaired"
+puts "grt: routed, without repair"
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
