@@ -103,12 +103,14 @@ foreach cell [concat [get_fanout -from $port_inputs -flat -endpoints_only -only_
 set port_registers [get_pins [dict keys $port_registers]]
 set mean [mean_arrival $port_registers]
 set gates {}
+set leaves {}
 foreach pin $port_registers {
   if {[get_property $pin arrival_max_rise] <= $mean + 30} {
     continue
   }
   puts [format "eco: port register %s at %.1f ps, mean %.1f ps" [get_full_name $pin] [get_property $pin arrival_max_rise] $mean]
   set net [[sta::sta_to_db_pin $pin] getNet]
+  set gated 0
   for {set level 0} {$level < 6 && $net ne "NULL"} {incr level} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
@@ -117,7 +119,11 @@ foreach pin $port_registers {
     set inst [$driver getInst]
     if {[string match ICG* [[$inst getMaster] getName]]} {
       lappend gates $inst
+      set gated 1
       break
+    }
+    if {$level == 0} {
+      set leaf $inst
     }
     set input [$inst findITerm A]
     if {$input eq "NULL"} {
@@ -125,6 +131,10 @@ foreach pin $port_registers {
     }
     set net [$input getNet]
   }
+  if {!$gated && [info exists leaf]} {
+    lappend leaves $leaf
+  }
+  unset -nocomplain leaf
 }
 set hoisted 0
 foreach gate [lsort -unique $gates] {
@@ -143,6 +153,38 @@ foreach gate [lsort -unique $gates] {
 }
 puts [format "eco: %d port registers at a mean of %.1f ps, %d clock gates of late ones fed one level higher" \
   [llength $port_registers] $mean $hoisted]
+
+# Split the long wire in front of each leaf buffer of the other late port registers with a buffer halfway to its
+# driver. Such a leaf at the die's north edge took 178 ps behind a 131 um wire on run G's extracted wires,
+# which the clock tree's placement estimate had not shown.
+set repeater_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set repeaters 0
+foreach leaf [lsort -unique $leaves] {
+  set input [$leaf findITerm A]
+  if {$input eq "NULL" || [$input getNet] eq "NULL" || [[$input getNet] getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set upper [$input getNet]
+  set parent [[$upper getFirstOutput] getInst]
+  lassign [$leaf getLocation] x1 y1
+  lassign [$parent getLocation] x2 y2
+  if {abs($x1 - $x2) + abs($y1 - $y2) < 50 * [$block getDbUnitsPerMicron]} {
+    continue
+  }
+  set name eco_clock_repeater_$repeaters
+  set repeater [odb::dbInst_create $block $repeater_master $name]
+  $repeater setLocation [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]
+  $repeater setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  $input disconnect
+  $input connect $net
+  [$repeater findITerm A] connect $upper
+  [$repeater findITerm Y] connect $net
+  puts "eco: clock repeater between [$parent getName] and [$leaf getName]"
+  incr repeaters
+}
+puts "eco: $repeaters clock repeaters on long leaf wires"
 
 # Repair slew and load with a margin, since sign-off's extraction reads slews a few percent under this one
 set hold_before [hold_buffers]
