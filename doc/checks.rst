@@ -209,8 +209,11 @@ Flat timing
 ``flat_timing.py`` reads the final netlist of each level from its sign-off output (``layout/final.v``), links
 ``mce_top``, reads the top's parasitics and each tile's with ``read_spef -path u_tile_N``, reads each mode's SDC
 with the clocks propagated, and reports the worst setup and hold slack of every mode at the slow (SS) and fast
-(FF) corner. A negative slack, an unannotated driver or a missing file fails. Until the routed databases and
-their sign-off outputs exist it fails with "no final netlist".
+(FF) corner. A negative slack or a missing file fails. Drivers without parasitics are sorted into outputs with
+no net, nets with no load and nets with a load, and only the last kind fails, together with partly annotated
+drivers and any warning while the SPEFs are read. The clock tree's dummy loads and unused inputs have no wire, so
+a SPEF cannot annotate them, and they are counted but not judged. Until the routed databases and their sign-off
+outputs exist it fails with "no final netlist".
 
 Self-test
 ---------
@@ -244,6 +247,8 @@ clock_tree   the flat timing case, whose tile registers sit behind     arrival a
              four clock buffers                                        registers against the top's, at
                                                                        both corners
 flat_timing  two small netlists with a 20 ps clock                     worst setup slack at both corners
+flat_timing  the same netlists with one loaded net left out of each    warnings, loaded nets without
+             level's SPEF and a net that the netlist lacks             parasitics, partly annotated drivers
 ============ ========================================================= ===================================
 
 The tile's floorplan and clock cases read its placed database (``build/mce_tile/3_place.odb``), and the top's
