@@ -239,8 +239,10 @@ Each tile has 4 chains, equal within 5% of their flop count. The top has 32 chai
 4. an exit lockup latch,
 5. a tail segment of top flops to ``scan_out[i]``.
 
-Every top scan port is therefore timed against ``clk_core`` in shift mode. The head and tail segments are sized
-so that the 32 chains are equal within 5%. With the counts of the first synthesis a chain holds 971 tile flops
+Every top scan port is therefore timed against ``clk_core`` in shift mode. The first and last 12 flops of each
+chain are ``clk_core`` flops walked from the chain's ports, so that a port meets a flop close to it and on its own
+clock, and the rest of each segment is walked from the tile's pin. The head and tail segments are sized so that
+the 32 chains are equal within 5%. With the counts of the first synthesis a chain holds 971 tile flops
 (the tile's stitch after global placement gives four chains of exactly 971) and about 190 top flops, about 1,160
 in all (estimate), so one load takes about 5.8 us at 200 MHz.
 
