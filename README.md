@@ -2,18 +2,18 @@
 
 cambrai-MCE is the source-routed multicast header engine of one pipeline pair of a fabric switch. Two parser links deliver parsed 256-bit headers, eight hardened tiles (`mce_tile`) each turn a header into one copy for every port that its route names, with this hop's field removed, and four 272-bit queue-manager links carry the copies out. The top (`mce_top`) holds the tiles, the ingress steering, the copy merges with their port maps, a register port and the clock and reset logic. The target is ASAP7 at 1.125 GHz, with staggered-shift scan in four phase groups.
 
-![Placed top](runs/top_pass2/mce_top_run_f_placed.png)
+![Routed top](runs/top_pass3/mce_top_run_i_routed.png)
 
-The picture is the placed top of run F (runs/top_pass2): two columns of four tiles (beige) flank the spine, the ingress logic, allocator and register block sit at the spine's foot over the parser pins (blue), each row's copy merge sits on the spine beside its row, the link selects stand in a column beside each tile's input pins (grey), and the link output registers fill the north band (red).
+The picture is the routed top of run I (runs/top_pass3): two columns of four tiles (beige) flank the spine, the ingress logic, allocator and register block sit at the spine's foot over the parser pins (blue), each row's copy merge sits on the spine beside its row, the link selects stand in a column beside each tile's input pins (grey), and the link output registers fill the north band (red).
 
 ## Status
 
 Nothing is signed off. The RTL is frozen at commit `ed8f4ab` (see RTL freeze below).
 
 - Tile: routed to GDS with its ECO stage (tile pass 2, run C). Both sign-off variants, func and shift, end SIGNOFF PASS (27 checks passed each, `build/signoff/mce_tile-func` and `mce_tile-shift`).
-- Top: routed to GDS (top pass 2, run G, 0 router markers), and signed off in parts (14 checks pass), which fail: setup -355.0 ps at SS and hold -47.7 ps at FF with no repair on the routes, port-register skew 107.7 ps, 386 slew violations, IR drop 4.14% against 1.8%, the shift workload failing on the final netlist, the tile abstract differing from the one the layout was made with, and the tiles' rewired scan inputs under equiv and rtl. DRC of the top had not ended when this commit was made. `signoff/pending` lists every miss with its figure.
+- Top: routed to GDS from its grid on the final tile views, with an ECO stage on the extracted wires (top pass 3, run I, 0 router markers), and signed off in parts. Passing: placement, size, structure, grid, crossings, macros, lvs, parasitics, corners, routing, sdc, constrained, exceptions, gatesim, and power and IR drop of both variants (1.57% VDD and 1.78% VSS functional, 0.67% and 0.66% shift, against 1.8%). Open: setup -29.8 ps (func) and -147.7 ps (capture) at SS, hold -7.0 ps at FF, port-register skew 46.3 ps against 44.4 ps, 89 slew violations, and the tiles' rewired scan inputs under equiv and rtl (`tool:`). DRC of the top, flat timing and the top's clock-tree check have not run on run I. `signoff/pending` lists every miss with its figure.
 
-The figures below come from the runs named in the last column, recorded in runs/. The tile's were made on the RTL of commit `b7dc2bc` (the tile RTL has not changed since) and the tile flow of commit `2bbd51c`; the top's on the RTL of commit `ed8f4ab` and the top flow of commit `d86b489`; bench, coverage and mutant figures on the testbench and RTL of commit `ed8f4ab`.
+The figures below come from the runs named in the last column, recorded in runs/. The tile's were made on the RTL of commit `b7dc2bc` (the tile RTL has not changed since) and the tile flow of commit `2bbd51c`; the top's on the RTL of commit `ed8f4ab` and the top flow of commit `3bb7fe1` (run I; rows marked run G come from the flow of commit `d86b489`); bench, coverage and mutant figures on the testbench and RTL of commit `ed8f4ab`.
 
 | Target (the specification's) | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -25,26 +25,26 @@ The figures below come from the runs named in the last column, recorded in runs/
 | Tile setup and hold, func, shift and capture | no negative slack | setup +20.6 ps (SS), hold +15.8 / +15.8 / +15.6 ps (FF) | tile pass 2, sign-off |
 | Tile hold slack in its own run | at least 10 ps | 15.6 ps | tile pass 2, sign-off |
 | Top setup, placed, ideal clock | no negative slack at placement | 0.0 ps, TNS 0 | top pass 2, run G |
-| Top global route overflow | none | 130 at placement (3 rounds), 34 after the clock tree (30 rounds) | top pass 2, run G |
-| Top setup and hold after the clock tree | no negative slack | -45.3 ps setup (TNS -162), +11.0 ps hold, placement wires; -319.8 ps and -50.8 ps on global-route wires, not repaired (miss) | top pass 2, run G |
-| Top setup and hold, routed | no negative slack | setup -355.0 ps at SS (152 endpoints), hold -47.7 ps at FF (27 endpoints) (miss) | top pass 2, run G, sign-off |
-| Flat timing across the levels | no negative slack | setup at SS -355.0 ps, hold at FF -63.9 ps (miss) | `checks/flat_timing.py`, run G |
-| Top slew at SS | 320 ps | 386 pins over, worst 1.1 ns (miss) | top pass 2, run G, sign-off |
-| Top DRC and LVS | no error | LVS pass (metal to pins); DRC not ended | top pass 2, run G, sign-off |
+| Top global route overflow | none | 40 after the clock tree (30 rounds), cleared by detailed routing (0 markers) | top pass 3, run I |
+| Top setup and hold after the clock tree | no negative slack | -35.0 ps setup (TNS -92.8), +12.0 ps hold, placement wires; -180.9 ps and -4.7 ps on global-route wires before the ECO | top pass 3, run I |
+| Top setup and hold, routed | no negative slack | setup at SS -29.8 ps func (3 endpoints), -147.7 ps capture (102 endpoints); hold at FF -7.0 ps (6 endpoints) (miss) | top pass 3, run I, sign-off |
+| Flat timing across the levels | no negative slack | run G: setup at SS -355.0 ps, hold at FF -63.9 ps (miss); not run on run I | `checks/flat_timing.py`, top pass 2 run G |
+| Top slew at SS | 320 ps | 89 pins over, worst 647.1 ps (miss) | top pass 3, run I, sign-off |
+| Top DRC and LVS | no error | LVS pass (metal to pins); DRC not run on run I | top pass 3, run I, sign-off |
 | Tile utilization, routed | 54% within one point | 54.2% | tile pass 2, run C |
 | Tile outline | 1:1.1 | 67.446 x 74.250 um die, 66.366 x 73.170 um core | tile pass 1 |
 | Channels between tiles | at most 12 um | 2.16 um | top pass 2 |
-| SLVT share of cells | at most 32% at each level | tile 16.2%, top 8.2% (routed) | `checks/vt_share.py` |
-| Hold buffers | under 8% of cell area in each mode | tile 3.29% and top 5.52%, all modes together (top: 4.28% func, 0.08% shift, 1.12% capture added after the clock tree) | `checks/vt_share.py`; top pass 2, run G |
+| SLVT share of cells | at most 32% at each level | tile 16.2%, top 8.6% (routed) | `checks/vt_share.py`, top pass 3 run I |
+| Hold buffers | under 8% of cell area in each mode | tile 3.29% and top 4.52%, all modes together (top: 4.24% func, 0.01% shift, 0.12% capture after the tree, 0.10% in the ECO) | `checks/vt_share.py`; top pass 3, run I |
 | Tile clock tree | skew and insertion delay recorded | 224 ps insertion, 27 ps skew (SS) | tile pass 1, sign-off |
-| Top clock tree | port registers within 44.4 ps of the mean | 107.7 ps at SS, 5 of 2,273 port registers (miss) | top pass 2, run G, sign-off |
-| Top clock tree, tiles | tiles' clock pins ahead by the tile's insertion delay | lead 176.5 ps against 177.7 ps, pins within 8 ps of each other (SS, placement wires) | top pass 2, run G, 4_cts |
-| Static IR drop, functional workload | tile 0.6%, top 1.8% | tile 0.078% at 4.10 mW; top 4.14% VDD, 3.61% VSS (miss) | tile pass 2 and top pass 2, sign-off |
-| Static IR drop, shift workload | tile 0.6%, top 1.8% | tile 0.061% at 1.97 mW; top not run (its shift workload fails on the final netlist) | tile pass 2, sign-off shift variant |
+| Top clock tree | port registers within 44.4 ps of the mean | 46.3 ps at SS, 3 of 2,275 port registers (miss) | top pass 3, run I, sign-off |
+| Top clock tree, tiles | tiles' clock pins ahead by the tile's insertion delay | lead 179.5 ps against 177.4 ps, pins at 279.0 to 293.4 ps (SS, placement wires) | top pass 3, run I, 4_cts |
+| Static IR drop, functional workload | tile 0.6%, top 1.8% | tile 0.078% at 4.10 mW; top 1.57% VDD, 1.78% VSS at 64.9 mW | tile pass 2 and top pass 3, sign-off |
+| Static IR drop, shift workload | tile 0.6%, top 1.8% | tile 0.061% at 1.97 mW; top 0.67% VDD, 0.66% VSS at 34.3 mW | tile pass 2 and top pass 3, sign-off shift variant |
 | Tile DRC and LVS | no error | pass | tile pass 2, sign-off |
 | Slew at SS | 320 ps | tile: worst 293.5 ps | tile pass 2, sign-off |
 | Scan chains | balanced within 5% | tile 4 chains of 946 to 947 flops; top 32 chains of 1,136 to 1,138 with 64 lockup latches | tile and top pass 1 and 2 |
-| Scan shift through every chain | pattern carried | tile routed netlist: pass (4 chains); routed top with routed tiles: pass (32 chains, 36,391 flops, 2,292 shift cycles) | `checks/scan_shift.py`, top pass 2 run G |
+| Scan shift through every chain | pattern carried | tile routed netlist: pass (4 chains); routed top with routed tiles: pass (32 chains, 36,391 flops, 2,292 shift cycles) | `checks/scan_shift.py`, top pass 3 run I |
 | Scan load, capture and unload | every captured bit unloaded | tile routed: pass; routed top with routed tiles: pass (every flop of every phase group loaded, 20 of 20 head flops ahead of group 2 and 3 tiles unloaded, 1,405 s) | `checks/scan_capture.py`, top pass 2 run G |
 | Line and branch coverage | 90% | 100% and 100% at both levels | `signoff run --only coverage`, in CI |
 | Mutants caught | 26 of 30 and 14 of 20 control | top 29/30 and 19/20, tile 30/30 and 18/20 | `signoff run --only mutants` |
