@@ -113,10 +113,10 @@ built = "build/mce_top/bumps.toml"
 
 # Scan
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_tile_*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan, and the chains are stitched after global placement with their lockup latches (scan_entry_latch_*, scan_exit_latch_*) and the scan-only flops (scan_only_flop_*, D tied low by scan_only_tie_*) that end each head segment into a group 2 or group 3 tile"
+reason = "scan flops are swapped in after the floorplan, and the chains are stitched after global placement with their lockup latches (scan_entry_latch_*, scan_exit_latch_*) and the scan-only flops (scan_only_flop_*, D tied low by scan_only_tie_*) that end each head segment into a group 2 or group 3 tile; the stitch also wires the tiles' scan inputs (u_tile_*/scan_in), tied low in the synthesized netlist, to the entry lockup latches. With scan_en at 0 a tile's scan inputs reach only the SI pins of its scan flops, which scan_en deselects, as the tile's own equiv and rtl checks prove on its netlist, so the top compares with them held at 0 as well"
 
 # Lockup latches between phase groups
 [[allow]]

@@ -11,7 +11,7 @@ The picture is the routed top of run I (runs/top_pass3): two columns of four til
 Nothing is signed off. The RTL is frozen at commit `ed8f4ab` (see RTL freeze below).
 
 - Tile: routed to GDS with its ECO stage (tile pass 2, run C). Both sign-off variants, func and shift, end SIGNOFF PASS (27 checks passed each, `build/signoff/mce_tile-func` and `mce_tile-shift`).
-- Top: routed to GDS from its grid on the final tile views, with an ECO stage on the extracted wires (top pass 3, run I, 0 router markers), and signed off in parts. Passing: placement, size, structure, grid, crossings, macros, lvs, parasitics, corners, routing, sdc, constrained, exceptions, gatesim, and power and IR drop of both variants (1.57% VDD and 1.78% VSS functional, 0.67% and 0.66% shift, against 1.8%). Open: setup -29.8 ps (func) and -147.7 ps (capture) at SS, hold -7.0 ps at FF, port-register skew 46.3 ps against 44.4 ps, 89 slew violations, and the tiles' rewired scan inputs under equiv and rtl (`tool:`). DRC of the top, flat timing and the top's clock-tree check have not run on run I. `signoff/pending` lists every miss with its figure.
+- Top: routed to GDS from its grid on the final tile views, with an ECO stage on the extracted wires (top pass 3, run I, 0 router markers), and signed off in parts. Passing: placement, size, structure, grid, crossings, macros, lvs, parasitics, corners, routing, sdc, constrained, exceptions, gatesim, and power and IR drop of both variants (1.57% VDD and 1.78% VSS functional, 0.67% and 0.66% shift, against 1.8%). Open: setup -29.8 ps (func) and -147.7 ps (capture) at SS, hold -7.0 ps at FF, port-register skew 46.3 ps against 44.4 ps, and 89 slew violations. equiv and rtl pass on run I's netlist (6 of 6 items each) with the tiles' scan inputs held at 0 beside scan_en under [[inserted]]. DRC of the top, flat timing and the top's clock-tree check have not run on run I. `signoff/pending` lists every miss with its figure.
 
 The figures below come from the runs named in the last column, recorded in runs/. The tile's were made on the RTL of commit `b7dc2bc` (the tile RTL has not changed since) and the tile flow of commit `2bbd51c`; the top's on the RTL of commit `ed8f4ab` and the top flow of commit `3bb7fe1` (run I; rows marked run G come from the flow of commit `d86b489`); bench, coverage and mutant figures on the testbench and RTL of commit `ed8f4ab`.
 
