@@ -48,7 +48,7 @@ top_run = mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports && $(1) > $(TOP_BUILD)
 TOP_OPENROAD := openroad -no_init -no_splash -exit -threads $(TOP_THREADS)
 TOP_PYTHON_OPENROAD := openroad -python -no_splash -exit -threads $(TOP_THREADS)
 
-.PHONY: top-force top-synth top-floorplan top-place top-bumps top-stub top-cts top-grt top-route top-eco top-final
+.PHONY: top-force top-synth top-floorplan top-place top-bumps top-stub top-cts top-grt top-route top-eco top-eco2 top-final
 
 # Provisional tile views
 $(TOP_BUILD)/tile_stub/mce_tile_stub.lef $(TOP_BUILD)/tile_stub/mce_tile_stub_slow.lib $(TOP_BUILD)/tile_stub/mce_tile_stub_fast.lib &: \
@@ -182,8 +182,29 @@ $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_3_eco.stamp
 	@grep -ahE '^eco_route:' $(TOP_BUILD)/logs/5_3_eco_route.log
 top-eco: $(TOP_BUILD)/5_3_eco.odb
 
+# 5 second ECO round on the first round's routed database: the scan enable's tree rebuilt, late port registers
+# fed one level higher, slew, setup and hold repaired with wider margins, changed nets routed again
+export TOP_ECO2_HOLD_MARGIN := 15
+$(TOP_BUILD)/5_4_eco2.stamp: $(TOP_BUILD)/5_3_eco.odb $(TOP_MODE_SDCS) $(TOP_CORNER_SCRIPTS) $(TOP_SCRIPTS)/extract.tcl \
+    $(TOP_SCRIPTS)/eco2.tcl $(TOP_SCRIPTS)/eco2_route.tcl top-force
+	@$(STAMP) $@ $(filter-out top-force,$^) $(TOP_TILE_VIEWS) -- $(TOP_ECO2_HOLD_MARGIN) $(TOP_LAYER_ADJUSTMENTS) $(TOP_SETUP_MARGIN)
+$(TOP_BUILD)/5_4_eco2.odb: $(TOP_BUILD)/5_4_eco2.stamp
+	@$(call top_run,env OPEN_DB=$(TOP_BUILD)/5_3_eco.odb TOP_SPEF=$(TOP_BUILD)/5_3_eco.spef $(TOP_OPENROAD) $(TOP_SCRIPTS)/extract.tcl,5_4_eco2_extract)
+	@$(call top_run,env TOP_ECO_STAGE=5_4_eco2 TOP_ECO_HOLD_MARGIN=$(TOP_ECO2_HOLD_MARGIN) TOP_SPEF=$(TOP_BUILD)/5_3_eco.spef $(call top_open,$(TOP_BUILD)/5_3_eco.odb,func) $(TOP_SCRIPTS)/eco2.tcl,5_4_eco2)
+	@grep -ahE '^(eco2|hold):|^worst slack|^tns' $(TOP_BUILD)/logs/5_4_eco2.log
+	@# A route that stops at a pin without access (DRT-1231) runs again with that pin's net unrouted too
+	@no_access=; for attempt in 1 2 3; do \
+	  if env TOP_ECO_STAGE=5_4_eco2 TOP_ECO_NO_ACCESS="$$no_access" $(TOP_OPENROAD) $(TOP_SCRIPTS)/eco2_route.tcl > $(TOP_BUILD)/logs/5_4_eco2_route.log 2>&1; then break; fi; \
+	  pins=$$(grep -aoE 'DRT-1231\] Pin [^ ]+' $(TOP_BUILD)/logs/5_4_eco2_route.log | awk '{print $$3}' | sort -u); \
+	  if [ -z "$$pins" ] || [ $$attempt = 3 ]; then tail -30 $(TOP_BUILD)/logs/5_4_eco2_route.log; exit 1; fi; \
+	  echo "eco_route: attempt $$attempt stopped at pins without access:" $$pins; \
+	  no_access="$$no_access $$pins"; \
+	done
+	@grep -ahE '^eco_route:' $(TOP_BUILD)/logs/5_4_eco2_route.log
+top-eco2: $(TOP_BUILD)/5_4_eco2.odb
+
 # 6 fill, hand-off files, GDS with the tiles' layouts, picture
-$(TOP_BUILD)/6_final.stamp: $(TOP_BUILD)/5_3_eco.odb $(TOP_SCRIPTS)/final.tcl $(TOP_SCRIPTS)/gds.py top-force
+$(TOP_BUILD)/6_final.stamp: $(TOP_BUILD)/5_4_eco2.odb $(TOP_SCRIPTS)/final.tcl $(TOP_SCRIPTS)/gds.py top-force
 	@$(STAMP) $@ $(filter-out top-force,$^) build/mce_tile/6_final.gds
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_final.stamp $(TOP_TYPICAL_LIBS)
 	@$(call top_run,$(TOP_OPENROAD) $(TOP_SCRIPTS)/final.tcl,6_final)
