@@ -105,8 +105,32 @@ proc bisect {points size} {
   set half [expr {[llength $sorted] / 2}]
   return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $size] [bisect [lrange $sorted $half end] $size]]
 }
-# Points are {x y iterm}; returns the new buffers' inputs as points
-proc tree_level {points size master prefix} {
+# Connect a load to a net whose driver stands at (dx, dy), with a repeater every 40 um of the distance between
+# them: repair_design estimates wires shorter than the router draws them, and on run J the tree's upper wires read
+# up to 579 ps of slew at SS
+proc far_connect {net iterm x y dx dy prefix} {
+  global block
+  set pitch [expr {40 * [$block getDbUnitsPerMicron]}]
+  set count [expr {int((abs($x - $dx) + abs($y - $dy)) / $pitch)}]
+  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+  for {set index 1} {$index <= $count} {incr index} {
+    set fraction [expr {double($index) / ($count + 1)}]
+    set rx [expr {int($dx + ($x - $dx) * $fraction)}]
+    set ry [expr {int($dy + ($y - $dy) * $fraction)}]
+    set inst [odb::dbInst_create $block $master ${prefix}_$index]
+    $inst setLocation [expr {$rx - [$master getWidth] / 2}] [expr {$ry - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net
+    set net [odb::dbNet_create $block ${prefix}_${index}_net]
+    [$inst findITerm Y] connect $net
+  }
+  $iterm connect $net
+  return $count
+}
+
+# Points are {x y iterm}; returns the new buffers' inputs as points. Loads of the upper levels that stand
+# far from their buffer get repeaters.
+proc tree_level {points size master prefix {repeat 0}} {
   global block
   set inputs {}
   set index 0
@@ -125,8 +149,14 @@ proc tree_level {points size master prefix} {
     $inst setPlacementStatus PLACED
     set net [odb::dbNet_create $block ${name}_net]
     [$inst findITerm Y] connect $net
+    set load 0
     foreach point $cluster {
-      [lindex $point 2] connect $net
+      if {$repeat} {
+        far_connect $net [lindex $point 2] [lindex $point 0] [lindex $point 1] $x $y ${name}_repeater_$load
+      } else {
+        [lindex $point 2] connect $net
+      }
+      incr load
     }
     lappend inputs [list $x $y [$inst findITerm A]]
     incr index
@@ -166,7 +196,7 @@ foreach spec $levels {
     break
   }
   lassign $spec size master
-  set points [tree_level $points $size [[ord::get_db] findMaster $master] scan_en_tree_${level}]
+  set points [tree_level $points $size [[ord::get_db] findMaster $master] scan_en_tree_${level} [expr {$level > 0}]]
   puts "eco2: scan_en tree level $level, [llength $points] buffers of $master"
   incr level
 }
@@ -176,12 +206,17 @@ foreach spec $levels {
 set delay_master [[ord::get_db] findMaster HB1xp67_ASAP7_75t_R]
 set top_net $root_net
 lassign [lindex $points 0] tx ty
+lassign [$root getLocation] rx ry
 for {set index 0} {$index < 2} {incr index} {
   set name scan_en_tree_delay_$index
   set inst [odb::dbInst_create $block $delay_master $name]
   $inst setLocation [expr {$tx - [$delay_master getWidth] / 2}] [expr {$ty - [$delay_master getHeight] / 2}]
   $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $top_net
+  if {$index == 0} {
+    far_connect $top_net [$inst findITerm A] $tx $ty $rx $ry scan_en_tree_root_repeater
+  } else {
+    [$inst findITerm A] connect $top_net
+  }
   set top_net [odb::dbNet_create $block ${name}_net]
   [$inst findITerm Y] connect $top_net
 }
@@ -191,8 +226,9 @@ foreach point $points {
 $root swapMaster [[ord::get_db] findMaster BUFx24_ASAP7_75t_R]
 puts "eco2: scan_en tree of $level levels behind 2 delay cells, [$root getName] drives [llength $points]"
 
-# 2. Feed port registers that are still late from their leaf buffer's input, one level higher in the tree.
-# The limit is 44.4 ps from the port registers' mean at SS; registers beyond 34 ps move up.
+# 2. Port registers that are still late are reported, and left on their leaves. Run J fed the nine late ones
+# (behind the first round's clock repeaters) from their leaf buffer's input net; once that net was routed again,
+# their clock pins read 429 ps of slew at SS, hold missed by 124.5 ps at FF and pulse width by 18.3 ps at SS.
 set registers [all_registers -clock clk_core -edge_triggered -clock_pins]
 set register_names {}
 foreach pin $registers {
@@ -211,30 +247,15 @@ foreach cell [concat [get_fanout -from $port_inputs -flat -endpoints_only -only_
 }
 set port_registers [get_pins [dict keys $port_registers]]
 set mean [mean_arrival $port_registers]
-set raised 0
+set late 0
 foreach pin $port_registers {
   set arrival [get_property $pin arrival_max_rise]
-  if {$arrival <= $mean + 34 && $arrival >= $mean - 34} {
-    continue
+  if {abs($arrival - $mean) > 34} {
+    puts [format "eco2: port register %s at %.1f ps, mean %.1f ps" [get_full_name $pin] $arrival $mean]
+    incr late
   }
-  puts [format "eco2: port register %s at %.1f ps, mean %.1f ps" [get_full_name $pin] $arrival $mean]
-  if {$arrival < $mean} {
-    continue
-  }
-  set clock [sta::sta_to_db_pin $pin]
-  set leaf [[[$clock getNet] getFirstOutput] getInst]
-  if {![string match BUF* [[$leaf getMaster] getName]]} {
-    puts "eco2:   its leaf [$leaf getName] is no buffer"
-    continue
-  }
-  set upper [[$leaf findITerm A] getNet]
-  $clock disconnect
-  $clock connect $upper
-  puts "eco2:   fed from [$upper getName], ahead of [$leaf getName]"
-  incr raised
 }
-puts [format "eco2: %d port registers at a mean of %.1f ps, %d late ones fed one level higher" \
-  [llength $port_registers] $mean $raised]
+puts [format "eco2: %d port registers at a mean of %.1f ps, %d more than 34 ps from it" [llength $port_registers] $mean $late]
 
 # Registers whose clock pin hangs on a trunk net among leaf buffers see the trunk's slow edge (on run I,
 # u_register_block.u_access.read_data[14] at 173.8 ps at TT, against 60 ps, on a net that spans 63 um to
@@ -293,10 +314,41 @@ foreach line [split [read $report] "\n"] {
   }
 }
 close $report
+# A slow output is the driver's own weakness: such a cell becomes the strongest of its kind and Vt
+set strongest {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(.+?)x([0-9]+)(p[0-9]+)?f?_ASAP7_75t_(L|R|SL)$} [$master getName] -> kind whole part vt]} {
+      set drive [expr {$whole + ($part eq "" ? 0 : double("0.[string range $part 1 end]"))}]
+      set key $kind/$vt
+      if {![dict exists $strongest $key] || [lindex [dict get $strongest $key] 0] < $drive} {
+        dict set strongest $key [list $drive $master]
+      }
+    }
+  }
+}
+set upsized 0
+foreach name [lsort -unique $slow_pins] {
+  set pin [get_pins -quiet $name]
+  if {$pin eq "" || [get_property $pin direction] ne "output"} {
+    continue
+  }
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  if {![regexp {^(.+?)x([0-9]+)(p[0-9]+)?f?_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> kind whole part vt]} {
+    continue
+  }
+  set master [lindex [dict get $strongest $kind/$vt] 1]
+  if {$master ne [$inst getMaster]} {
+    puts "eco2: [$inst getName] drives a slow output, [[$inst getMaster] getName] to [$master getName]"
+    $inst swapMaster $master
+    incr upsized
+  }
+}
+puts "eco2: $upsized drivers of slow outputs upsized"
 set by_net {}
 foreach name [lsort -unique $slow_pins] {
   set pin [get_pins -quiet $name]
-  if {$pin eq ""} {
+  if {$pin eq "" || [get_property $pin direction] ne "input"} {
     continue
   }
   set iterm [sta::sta_to_db_pin $pin]
