@@ -99,10 +99,129 @@ scan_shift top   pass: 36,391 of 36,391 flops on 32 chains of 1,136 to 1,138 flo
 reset_sim        pass at both levels on the final netlists
 ================ ============================================================================================
 
+Run after the first record of run I
+-----------------------------------
+
+================ ============================================================================================
+Check            Result (run I)
+================ ============================================================================================
+drc              ``--only drc`` into ``mce_top-func-drcI``: 3 of 4 items passed (1,678 s); the fourth item
+                 failed only on the stale pending row, so no rule of the kit broke beyond a stock block's
+                 classes (the deck ran on 130 of the die's 646 windows, as sign-off draws them)
+equiv, rtl       pass, 6 of 6 items each (44 s and 70 s), with ``u_tile_*/scan_in*`` held at 0 beside
+                 ``scan_en`` under ``[[inserted]]``
+flat_timing      setup at SS -32.2 ps func and -153.4 ps capture, 0.0 ps shift; hold at FF -7.0 ps func and
+                 capture, +8.7 ps shift; every loaded driver annotated (miss)
+clock_tree top   each tile's port registers and the top registers beside them spread 18.4 to 64.1 ps at SS
+                 and 23.6 to 54.9 ps at FF against 20 ps; tile means within 12.0 ps of the top's (miss)
+================ ============================================================================================
+
 Not run on run I
 ----------------
 
-- DRC of the top, and bench, coverage, mutants and faults in this pass's sign-off (CI runs the last three on
-  every landing; the faults passed in ``signoff run --only faults``, 2 of 2).
-- ``checks/scan_capture.py`` on the routed top (it takes about 25 minutes), ``checks/clock_tree.py`` and
-  ``checks/flat_timing.py`` on run I.
+- bench, coverage, mutants and faults in this pass's sign-off (CI runs the first three on every landing; the
+  faults passed in ``signoff run --only faults``, 2 of 2), and ``checks/scan_capture.py``.
+
+Run J: a second ECO round
+-------------------------
+
+Run J adds the stage ``5_4_eco2`` (``flow/top/eco2.tcl``) on run I's routed and extracted ECO database, to
+mend what run I's sign-off showed. Each change answers one of its lines:
+
+========================================= ===================================================================
+Change                                    Line of run I's sign-off
+========================================= ===================================================================
+the scan enable's tree rebuilt: the 104   capture setup -147.7 ps: slew repair had strung the SE loads on
+buffers behind the port's input buffer    chains of up to 25 buffers (2.9 ns from the port to the farthest
+out, 6,265 loads clustered into 377, 64,  SE pin at SS) against 3 ns after the 2.0 ns input delay; 52 SE
+8 and 1 buffers, 2 delay cells at the     pins over the slew limit
+top for capture hold
+the register on a trunk net moved onto    ``read_data[14]`` clock pin at 173.8 ps of slew at TT
+the nearest leaf
+pins over 290 ps split halfway to their   89 pins over 320 ps at SS: repair_design judges its own wire
+driver                                    estimate, which misses the routes' detours
+hold margin 15 ps                         hold -7.0 ps at FF after a 10 ps margin
+late port registers fed from their leaf   port-register skew 46.3 ps against 44.4 ps
+buffer's input net
+========================================= ===================================================================
+
+ECO session on run I's extracted wires: before, setup -31.4 ps (TNS -68.3 ps) and hold -7.0 ps; after
+repair_timing -8.3 ps and +15.0 ps, 620 delay cells (0.62% of the cell area); 1,951 nets routed again, 0
+router markers (one retry after a pin without access, 23 minutes). Final: 38,537 cells with taps, 5,799.1 um2.
+
+Sign-off of run J, ``signoff run signoff/mce_top.toml -D variant=func --record`` (whole run, into
+``build/signoff/mce_top-func``): SIGNOFF FAIL, 27 checks passed, goals and record failed only on their stale
+pending rows, slack, clocks and electrical open. drc passed (3 of 3 items, 2,976 s), as did bench, coverage,
+mutants, faults (2 of 2), gatesim, power (65.0 mW), ir (1.57% VDD, 1.78% VSS), equiv and rtl. Capture setup
+was met. The nine port registers fed from their leaf buffer's input net broke: that net, routed again, gave
+their clock pins 427.4 ps of slew at TT, hold at FF -124.5 ps (``skid_copy[19]`` QN to ``sent`` SI, 16
+endpoints), pulse width -18.3 ps at SS and port-register skew 134.1 ps. Setup at SS was -45.6 ps
+(``qm0_ready`` to ``east_grant`` D, a register fed earlier), and 29 pins stayed over the slew limit at SS
+(worst 641.9 ps on the net of ``merge_copy[232]`` QN, and 578.8 ps on the tree's upper wires). The shift
+variant's whole run was stopped for run K. checks/scan_shift.py (32 chains) and checks/scan_capture.py (20 of
+20 head flops) passed on run J's netlist.
+
+Run K: the second ECO round, mended
+-----------------------------------
+
+Run K reruns ``5_4_eco2`` from run I's ECO database with the commit ``39aa79e``: the late port registers are
+only reported and stay on their leaves; the scan enable tree's upper wires and its root get a repeater every
+40 um; the six registers whose own output read over 290 ps are upsized to the strongest cell of their kind.
+Runs I, J and K share every stage up to the first ECO round.
+
+ECO session: before, setup -31.4 ps (TNS -68.3 ps) and hold -7.0 ps; after repair_timing -8.0 ps and +15.0
+ps; 627 delay cells (0.63% of the cell area), 6 drivers upsized, 19 wires split; 2,005 nets routed again, 0
+router markers (one retry after a pin without access, 55 minutes). Final: 38,588 cells with taps, 5,811.5 um2;
+GDS merged with the tile (``mce_top_run_k_routed.png``).
+
+Sign-off of run K: ``signoff run signoff/mce_top.toml -D variant=func|shift --record`` (whole runs, into
+``build/signoff/mce_top-func`` and ``mce_top-shift``).
+
+============ ================================================================================================
+Check        Result (run K, both variants)
+============ ================================================================================================
+pass         lock, rebuilt, placement, size, grid, design, structure, crossings, equiv, rtl, macros, lvs,
+             bench, coverage, mutants, parasitics, corners, routing, power, ir, gatesim, exceptions,
+             constrained, sdc, drc (3 of 3 items, 2,936 s in the shift run), faults (2 of 2); SIGNOFF OPEN in
+             both variants, 28 checks passed each; ``--record`` wrote each variant's 20 figures to
+             runs/signoff.csv
+power, ir    func: 65.0 mW, drop 1.57% on VDD and 1.78% on VSS against 1.8%; shift: 34.4 mW, 0.68% and 0.66%
+slack        setup at SS -31.6 ps in func (5 endpoints, ``qm0_ready`` to ``g_row[0]``'s ``east_grant`` D, an
+             input budget of 445 ps and a path of 380 ps with long wires) and -20.2 ps at ``scan_out[24]``;
+             hold at FF -0.6 ps in every mode (2 endpoints, ``read_data[22]`` QN to ``head_data[37]`` SI);
+             capture setup met (miss)
+clocks       port-register skew 46.7 ps against 44.4 ps (3 of 2,275, worst ``g_row[1]``'s ``east_grant`` at
+             491.8 ps against a mean of 445.1 ps); clock pin slew met (miss)
+electrical   12 pins over 320 ps at SS, worst 707.5 ps on the net of ``g_row[2]``'s ``merge_copy[232]`` QN
+             and 610.2 ps at TT on the scan enable tree's upper input ``scan_en_tree_2_7/A`` (miss)
+============ ================================================================================================
+
+The IR maps of run K are ``mce_top_run_k_ir_func_vdd.png``, ``mce_top_run_k_ir_func_vss.png``,
+``mce_top_run_k_ir_shift_vdd.png`` and ``mce_top_run_k_ir_shift_vss.png`` (worst node drop 10.58 and 12.25
+mV functional, 4.41 and 4.45 mV shift, as ``flow/tile/ir_map.py`` reads the voltage files).
+
+Worst setup path at SS in func (``timing/func/SS/setup.rpt``, run K), from the port budget onwards::
+
+    0.4450    0.9239 v input external delay
+    ...       qm0_ready, input550 (BUFx12f), _33342_ (NOR2x2), rebuffer, _33343_ (INVx8, 68 to 81 ps),
+              rebuffers, wire1807 (BUFx16f, 67 ps), _33345_ (OA21x2, 69 ps), _33349_ (OA211x2), BUFx3
+              to g_row[0].u_copy_merge.east_grant D
+
+Project checks on run K
+-----------------------
+
+================ ============================================================================================
+Check            Result (run K)
+================ ============================================================================================
+vt_share         pass: top SLVT 8.4% of 35,240 cells, top hold buffers 5.08% of 5,713.9 um2 (all modes
+                 together); tile 16.2% and 3.29%
+floorplan top    pass: channels 1.97 to 2.17 um, 32 chains of 1,136 to 1,138 flops, 56 crossings all latched
+scan_shift top   pass: 36,391 of 36,391 flops on 32 chains, 2,292 shift cycles
+scan_capture top pass: every captured bit unloaded, 20 of 20 head flops ahead of group 2 and 3 tiles
+reset_sim        pass at both levels on the final netlists (0 of 448 samples unknown at the top)
+flat_timing      setup at SS -34.9 ps func, 0.0 ps shift and capture; hold at FF -0.6 ps func, -3.2 ps
+                 capture, +8.0 ps shift; every loaded driver annotated (miss)
+clock_tree top   each tile's port registers and the top registers beside them spread 18.1 to 64.0 ps at SS
+                 (2 of 8 tiles within 20 ps) and 12.0 to 54.8 ps at FF (5 of 8); tile means within 11.1 ps of
+                 the top's (miss)
+================ ============================================================================================

@@ -2,18 +2,18 @@
 
 cambrai-MCE is the source-routed multicast header engine of one pipeline pair of a fabric switch. Two parser links deliver parsed 256-bit headers, eight hardened tiles (`mce_tile`) each turn a header into one copy for every port that its route names, with this hop's field removed, and four 272-bit queue-manager links carry the copies out. The top (`mce_top`) holds the tiles, the ingress steering, the copy merges with their port maps, a register port and the clock and reset logic. The target is ASAP7 at 1.125 GHz, with staggered-shift scan in four phase groups.
 
-![Routed top](runs/top_pass3/mce_top_run_i_routed.png)
+![Routed top](runs/top_pass3/mce_top_run_k_routed.png)
 
-The picture is the routed top of run I (runs/top_pass3): two columns of four tiles (beige) flank the spine, the ingress logic, allocator and register block sit at the spine's foot over the parser pins (blue), each row's copy merge sits on the spine beside its row, the link selects stand in a column beside each tile's input pins (grey), and the link output registers fill the north band (red).
+The picture is the routed top of run K (runs/top_pass3): two columns of four tiles (beige) flank the spine, the ingress logic, allocator and register block sit at the spine's foot over the parser pins (blue), each row's copy merge sits on the spine beside its row, the link selects stand in a column beside each tile's input pins (grey), and the link output registers fill the north band (red).
 
 ## Status
 
 Nothing is signed off. The RTL is frozen at commit `ed8f4ab` (see RTL freeze below).
 
 - Tile: routed to GDS with its ECO stage (tile pass 2, run C). Both sign-off variants, func and shift, end SIGNOFF PASS (27 checks passed each, `build/signoff/mce_tile-func` and `mce_tile-shift`).
-- Top: routed to GDS from its grid on the final tile views, with an ECO stage on the extracted wires (top pass 3, run I, 0 router markers), and signed off in parts. Passing: placement, size, structure, grid, crossings, macros, lvs, parasitics, corners, routing, sdc, constrained, exceptions, gatesim, and power and IR drop of both variants (1.57% VDD and 1.78% VSS functional, 0.67% and 0.66% shift, against 1.8%). Open: setup -29.8 ps (func) and -147.7 ps (capture) at SS, hold -7.0 ps at FF, port-register skew 46.3 ps against 44.4 ps, and 89 slew violations. equiv and rtl pass on run I's netlist (6 of 6 items each) with the tiles' scan inputs held at 0 beside scan_en under [[inserted]]. DRC of the top, flat timing and the top's clock-tree check have not run on run I. `signoff/pending` lists every miss with its figure.
+- Top: routed to GDS from its grid on the final tile views, with two ECO rounds on the extracted wires (top pass 3, run K, 0 router markers). The whole sign-off runs of both variants (`build/signoff/mce_top-func` and `mce_top-shift`) end SIGNOFF OPEN with 28 checks passed each: every check passes but slack, clocks and electrical, whose misses stand in `signoff/pending`: setup at SS -31.6 ps (5 endpoints from `qm0_ready`) and -20.2 ps at `scan_out[24]`, hold at FF -0.6 ps (2 endpoints), port-register skew 46.7 ps against 44.4 ps (3 of 2,275 registers), and 12 pins over the slew limit at SS. DRC, LVS, equiv, rtl, gatesim, mutants, faults, power and IR drop pass (IR 1.57% VDD and 1.78% VSS functional, 0.68% and 0.66% shift, against 1.8%). The project's own checks pass on run K but two: flat timing and the top's clock-tree spread (20 ps), both listed in `signoff/pending`.
 
-The figures below come from the runs named in the last column, recorded in runs/. The tile's were made on the RTL of commit `b7dc2bc` (the tile RTL has not changed since) and the tile flow of commit `2bbd51c`; the top's on the RTL of commit `ed8f4ab` and the top flow of commit `3bb7fe1` (run I; rows marked run G come from the flow of commit `d86b489`); bench, coverage and mutant figures on the testbench and RTL of commit `ed8f4ab`.
+The figures below come from the runs named in the last column, recorded in runs/. The tile's were made on the RTL of commit `b7dc2bc` (the tile RTL has not changed since) and the tile flow of commit `2bbd51c`; the top's on the RTL of commit `ed8f4ab` and the top flow of commit `39aa79e` (run K; rows marked run I come from the flow of commit `3bb7fe1`, run G from `d86b489`); bench, coverage and mutant figures on the testbench and RTL of commit `ed8f4ab`.
 
 | Target (the specification's) | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -27,27 +27,28 @@ The figures below come from the runs named in the last column, recorded in runs/
 | Top setup, placed, ideal clock | no negative slack at placement | 0.0 ps, TNS 0 | top pass 2, run G |
 | Top global route overflow | none | 40 after the clock tree (30 rounds), cleared by detailed routing (0 markers) | top pass 3, run I |
 | Top setup and hold after the clock tree | no negative slack | -35.0 ps setup (TNS -92.8), +12.0 ps hold, placement wires; -180.9 ps and -4.7 ps on global-route wires before the ECO | top pass 3, run I |
-| Top setup and hold, routed | no negative slack | setup at SS -29.8 ps func (3 endpoints), -147.7 ps capture (102 endpoints); hold at FF -7.0 ps (6 endpoints) (miss) | top pass 3, run I, sign-off |
-| Flat timing across the levels | no negative slack | run G: setup at SS -355.0 ps, hold at FF -63.9 ps (miss); not run on run I | `checks/flat_timing.py`, top pass 2 run G |
-| Top slew at SS | 320 ps | 89 pins over, worst 647.1 ps (miss) | top pass 3, run I, sign-off |
-| Top DRC and LVS | no error | LVS pass (metal to pins); DRC not run on run I | top pass 3, run I, sign-off |
+| Top setup and hold, routed | no negative slack | setup at SS -31.6 ps func (5 endpoints) and -20.2 ps at `scan_out[24]`, capture met; hold at FF -0.6 ps in every mode (2 endpoints) (miss) | top pass 3, run K, sign-off |
+| Flat timing across the levels | no negative slack | setup at SS -34.9 ps func, 0.0 ps shift and capture; hold at FF -0.6 ps func, -3.2 ps capture, +8.0 ps shift (miss) | `checks/flat_timing.py`, top pass 3 run K |
+| Top slew at SS | 320 ps | 12 pins over, worst 707.5 ps (miss) | top pass 3, run K, sign-off |
+| Top DRC and LVS | no error | pass (DRC: no class beyond a stock block's, 130 of 646 windows as sign-off draws them; LVS: metal to pins) | top pass 3, run K, sign-off |
 | Tile utilization, routed | 54% within one point | 54.2% | tile pass 2, run C |
 | Tile outline | 1:1.1 | 67.446 x 74.250 um die, 66.366 x 73.170 um core | tile pass 1 |
-| Channels between tiles | at most 12 um | 2.16 um | top pass 2 |
-| SLVT share of cells | at most 32% at each level | tile 16.2%, top 8.6% (routed) | `checks/vt_share.py`, top pass 3 run I |
-| Hold buffers | under 8% of cell area in each mode | tile 3.29% and top 4.52%, all modes together (top: 4.24% func, 0.01% shift, 0.12% capture after the tree, 0.10% in the ECO) | `checks/vt_share.py`; top pass 3, run I |
+| Channels between tiles | at most 12 um | 1.97 to 2.17 um | `checks/floorplan.py`, top pass 3 run K |
+| SLVT share of cells | at most 32% at each level | tile 16.2%, top 8.4% (routed) | `checks/vt_share.py`, top pass 3 run K |
+| Hold buffers | under 8% of cell area in each mode | tile 3.29% and top 5.08%, all modes together (top: 4.24% func, 0.01% shift, 0.12% capture after the tree, 0.10% and 0.63% in the two ECO rounds) | `checks/vt_share.py`; top pass 3, runs I and K |
 | Tile clock tree | skew and insertion delay recorded | 224 ps insertion, 27 ps skew (SS) | tile pass 1, sign-off |
-| Top clock tree | port registers within 44.4 ps of the mean | 46.3 ps at SS, 3 of 2,275 port registers (miss) | top pass 3, run I, sign-off |
+| Top clock tree | port registers within 44.4 ps of the mean | 46.7 ps at SS, 3 of 2,275 port registers (miss) | top pass 3, run K, sign-off |
+| Top clock tree at the tile boundary | a tile's port registers and the top registers beside them within 20 ps | spread 18.1 to 64.0 ps at SS (2 of 8 tiles within 20 ps), 12.0 to 54.8 ps at FF (5 of 8); tile means within 11.1 ps of the top's (miss) | `checks/clock_tree.py`, top pass 3 run K |
 | Top clock tree, tiles | tiles' clock pins ahead by the tile's insertion delay | lead 179.5 ps against 177.4 ps, pins at 279.0 to 293.4 ps (SS, placement wires) | top pass 3, run I, 4_cts |
-| Static IR drop, functional workload | tile 0.6%, top 1.8% | tile 0.078% at 4.10 mW; top 1.57% VDD, 1.78% VSS at 64.9 mW | tile pass 2 and top pass 3, sign-off |
-| Static IR drop, shift workload | tile 0.6%, top 1.8% | tile 0.061% at 1.97 mW; top 0.67% VDD, 0.66% VSS at 34.3 mW | tile pass 2 and top pass 3, sign-off shift variant |
+| Static IR drop, functional workload | tile 0.6%, top 1.8% | tile 0.078% at 4.10 mW; top 1.57% VDD, 1.78% VSS at 65.0 mW | tile pass 2 and top pass 3 run K, sign-off |
+| Static IR drop, shift workload | tile 0.6%, top 1.8% | tile 0.061% at 1.97 mW; top 0.68% VDD, 0.66% VSS at 34.4 mW | tile pass 2 and top pass 3 run K, sign-off shift variant |
 | Tile DRC and LVS | no error | pass | tile pass 2, sign-off |
 | Slew at SS | 320 ps | tile: worst 293.5 ps | tile pass 2, sign-off |
 | Scan chains | balanced within 5% | tile 4 chains of 946 to 947 flops; top 32 chains of 1,136 to 1,138 with 64 lockup latches | tile and top pass 1 and 2 |
-| Scan shift through every chain | pattern carried | tile routed netlist: pass (4 chains); routed top with routed tiles: pass (32 chains, 36,391 flops, 2,292 shift cycles) | `checks/scan_shift.py`, top pass 3 run I |
-| Scan load, capture and unload | every captured bit unloaded | tile routed: pass; routed top with routed tiles: pass (every flop of every phase group loaded, 20 of 20 head flops ahead of group 2 and 3 tiles unloaded, 1,405 s) | `checks/scan_capture.py`, top pass 2 run G |
+| Scan shift through every chain | pattern carried | tile routed netlist: pass (4 chains); routed top with routed tiles: pass (32 chains, 36,391 flops, 2,292 shift cycles) | `checks/scan_shift.py`, top pass 3 run K |
+| Scan load, capture and unload | every captured bit unloaded | tile routed: pass; routed top with routed tiles: pass (every flop of every phase group loaded, 20 of 20 head flops ahead of group 2 and 3 tiles unloaded) | `checks/scan_capture.py`, top pass 3 run K |
 | Line and branch coverage | 90% | 100% and 100% at both levels | `signoff run --only coverage`, in CI |
-| Mutants caught | 26 of 30 and 14 of 20 control | top 29/30 and 19/20, tile 30/30 and 18/20 | `signoff run --only mutants` |
+| Mutants caught | 26 of 30 and 14 of 20 control | top 29/30 and 19/20, tile 30/30 and 18/20 | `signoff run --only mutants`; top also in run K's whole runs |
 
 Open items stand in `signoff/pending` with their reasons.
 
