@@ -8,7 +8,7 @@ The picture is the routed top of run K (runs/top_pass3): two columns of four til
 
 ## Status
 
-Nothing is signed off. The RTL is frozen at commit `ed8f4ab` (see RTL freeze below).
+The tile is signed off (SIGNOFF PASS in both variants); the top is not (SIGNOFF OPEN in both variants). The RTL is frozen at commit `ed8f4ab` (see RTL freeze below).
 
 - Tile: routed to GDS with its ECO stage (tile pass 2, run C). Both sign-off variants, func and shift, end SIGNOFF PASS (27 checks passed each, `build/signoff/mce_tile-func` and `mce_tile-shift`).
 - Top: routed to GDS from its grid on the final tile views, with two ECO rounds on the extracted wires (top pass 3, run K, 0 router markers). The whole sign-off runs of both variants (`build/signoff/mce_top-func` and `mce_top-shift`) end SIGNOFF OPEN with 28 checks passed each: every check passes but slack, clocks and electrical, whose misses stand in `signoff/pending`: setup at SS -31.6 ps (5 endpoints from `qm0_ready`) and -20.2 ps at `scan_out[24]`, hold at FF -0.6 ps (2 endpoints), port-register skew 46.7 ps against 44.4 ps (3 of 2,275 registers), and 12 pins over the slew limit at SS. DRC, LVS, equiv, rtl, gatesim, mutants, faults, power and IR drop pass (IR 1.57% VDD and 1.78% VSS functional, 0.68% and 0.66% shift, against 1.8%). The project's own checks pass on run K but two: flat timing and the top's clock-tree spread (20 ps), both listed in `signoff/pending`.
