@@ -27,3 +27,8 @@ ir_drop_pct = 0.6
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# outline fixed at RTL freeze: 54% routed utilization at 1:1.1 gives a 67.446 x 74.250 um die
+[[goal]]
+figure = "die_area_um2"
+max = 5008

@@ -78,3 +78,8 @@ min = 2000
 [[goal]]
 figure = "bench_first_copy_latency_cycles"
 max = 12
+
+# outline fixed at RTL freeze: two columns of four tiles around the spine, 189.648 x 333.720 um die
+[[goal]]
+figure = "die_area_um2"
+max = 63290
