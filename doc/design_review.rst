@@ -163,3 +163,68 @@ built" is the intended cover and has not been made.
        acknowledge arrives up to 5 cycles after a 4-cycle reset).
      - ``+test=random +seed=3 +mode=capture +register_resets``, which reads each entry twice after every register
        reset
+   * - R21
+     - ``qm*_ready`` arrives 445 ps into the cycle and reached the merge's grant through the link output's skid
+       logic, about 230 um down the spine to row 0. The first routed top (top pass 3, run K) missed setup at the
+       slow corner by 31.6 ps on that path, and placement and repair on the routes could not close it.
+     - serious
+     - ``qm*_ready`` reaches only the link output's registers in the north band. The merge learns of space in
+       E7 from those registers and holds two entries (Specification, Flow control between E6 and E7).
+     - the review of the change below; placed and routed timing of the top (top pass 4)
+   * - R22
+     - With every link ready, a register between E6 and E7 or a merge that counted a returned credit only from the
+       next cycle recycles each credit in three cycles, so each link carries 2 copies every 3 cycles (2.67
+       copies and 1.33 headers per cycle instead of 4 and 2).
+     - serious
+     - The credit available in a cycle is the count plus the transfer flag of that cycle, for the move and the
+       grant, and nothing sits between E6 and E7 or on the flag's wire.
+     - ``+test=workload`` (4,000 copies and 2,000 headers per 1,000 cycles), and the directed back-pressure runs
+   * - R23
+     - In the first form of the change the grant also waited for "the head will surely move in the next cycle"
+       when both merge entries were to be occupied. That never coincides: the spare fills only on a cycle without
+       a move, so the term never decided, and it took ``link_valid`` from the north band to the grant flops for
+       nothing. The dead branches could only give mutants that no test kills.
+     - minor
+     - The grant waits only for a free spare after the next edge, and the merge never takes a copy while its
+       spare is occupied. The specification says so.
+     - an unbounded proof of the merge alone (below)
+
+Flow control between E6 and E7
+------------------------------
+
+The change of R21 was reviewed apart from its design, with the requirements, the specification and the change
+as the only inputs. The cases were worked cycle by cycle on the merge of one row with behavioural tiles and a
+queue manager driving the ready patterns, and on the whole top in its testbench. The merge's properties were
+proved without a bound on its RTL (``sby`` with the ``abc pdr`` engine, ``scan_en`` at 0, no map writes, a
+3-bit tag and the tile bit tracked for each copy): no overflow of either merge entry or of E7, the two grants
+never high together, copies leaving in the order taken with no loss or duplicate, the link holding a copy until
+ready, and an explicit counter (2 at reset, less each move, plus each transfer flag) equal to 2 less the E7
+occupancy less the transfer flag, with a credit behind every move. The same properties failed on four
+deliberately broken merges (a grant that is always allowed, a grant that looks only at this cycle's move, a head
+that ignores the spare, an E7 that never fills). The merge bench, the proof and the cone trace were run outside
+the repository; the whole-top runs are the bench check of ``signoff run signoff/mce_top.toml``.
+
+==================================== ========================================================================
+Case                                 Result
+==================================== ========================================================================
+every link ready                     one copy per cycle per link: 1,000 transfers in 1,000 cycles on the
+                                     merge; 4,000 copies and 2,000 headers per 1,000 cycles on the top
+ready low for 50 cycles, released    a transfer on the release edge and on every edge after it (200 in the 200
+                                     cycles after release), with no loss, no duplicate and order kept
+ready toggling every cycle           500 transfers in the 500 ready-high cycles of 1,000; random ready of 10% to
+                                     99% over 30 runs missed no ready-high cycle
+ready dropped in a grant's cycle     the granted copy lands in the spare; 500 transfers in 500 ready-high cycles
+``clk_core`` reset in mid-traffic    merge, link output and tiles enter and leave reset on the same edge; the
+                                     credits are the E7 valid flags, so no count can restart out of step; one
+                                     transfer per cycle after the restart
+first-copy latency                   7 cycles on the top (bound 12); the merge adds 2 edges, 3 when its grant
+                                     points at the other tile, which takes contention
+reachable states                     8 combinations of the four valid flags, 217 control states, none with an
+                                     overflow
+``qm*_ready`` cone                   no combinational path from ``qm*_ready`` to the grants, the merge's valid
+                                     flags or its clock-gate enables; before the change it reached both grants
+==================================== ========================================================================
+
+The review found one fault (R23), and the change was reduced as it proposed; the proof passes on the reduced
+merge. It measured no timing. The path from ``skid_valid`` in the north band through the move to the merge's
+clock-gate enables beside each row is new, and a clock-gate enable has less of the cycle than a register input.

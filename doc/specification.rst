@@ -85,10 +85,12 @@ congestion hot spot of the tile, and the floorplan below gives it a region of lo
 Copy merge and port maps
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The merge of link k sits on the spine beside row k and serves tile k and tile 4+k. It grants one of the two
-tiles a cycle ahead (``out_grant`` is a register), and only when its merge register will have room on the next
-edge. The grant goes to the tile that holds a copy which is not being taken in this cycle. When both hold one,
-it goes to the tile not served last, and when neither does, to the tile of the row that last received a header.
+The merge of link k sits on the spine beside row k and serves tile k and tile 4+k. It holds two entries that work
+first in, first out: the merge register (E6, the head) and a spare entry behind it, both 272 bits. It grants one
+of the two tiles a cycle ahead (``out_grant`` is a register), and only when its two entries will have room on the
+edge after next (see Flow control between E6 and E7). The grant goes to the tile that holds a copy which is not
+being taken in this cycle. When both hold one, it goes to the tile not served last, and when neither does, to the
+tile of the row that last received a header.
 
 The two port maps of the row sit beside the merge, so a map lookup never crosses the spine. Both maps are read in
 parallel with the logical port of each tile's output register, and the grant selects one entry. The merge writes
@@ -99,6 +101,32 @@ discarded with no logic of its own. The merge never removes a copy.
 The link output register and its skid entry form E7. ``qm*_valid`` and ``qm*_copy`` are registers, and with
 ``qm*_ready`` high the skid entry stays empty and the link carries one copy per cycle. The merge keeps each
 tile's order, so the copies of one header leave in the order in which their tile made them.
+
+Flow control between E6 and E7
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``qm*_ready`` arrives 445 ps into the cycle at the north edge (Timing budgets below), so it reaches only the
+link output's registers in the north band: the output register, the skid entry, their valid flags and the
+transfer flag (``sent``, link valid and ready of the last cycle). The merge beside its row learns of space in E7
+from these registers, never from the port. E7 has two entries, and the merge holds their credits. With o
+entries of E7 occupied at the start of a cycle and the transfer flag s of that cycle, the credits held are
+c = 2 - o - s, so the credit available in the cycle, the count plus the transfer flag that arrives in it, is
+c + s = 2 - o. The merge uses that figure in its registered form: a copy moves from the head into E7 while the
+skid entry is empty (o below 2), with no register between E6 and E7 and none on the wire that carries the skid
+entry's flag. A move recycles its credit two cycles later (transfer on the next edge, flag in the cycle after),
+which the two E7 entries cover exactly.
+
+The grant for the next cycle is decided without this cycle's ``qm*_ready``. A copy granted now is taken on the
+edge after next, into the head or the spare, so the merge grants only while the spare will be free after the next
+edge. That depends on this cycle's move, and so on the credit available in this cycle. Because the grant cannot
+count the space that a move in the next cycle frees, an entry is granted again two cycles after it was filled,
+and the second merge entry keeps one copy per cycle on each link. The merge never takes a copy while its spare
+is occupied. The loop has no cycle to spare: a register between E6 and E7 or on the flag's wire would need a
+third E7 entry, and a merge that counted the flag only from the next cycle would carry 2 copies every 3 cycles.
+
+This replaces the first plan, in which ``qm*_ready`` reached the merge's grant through the skid logic and ran
+about 230 um down the spine to row 0: the first routed top (top pass 3, run K) gave setup -31.6 ps at the slow
+corner on that path. The change is visible at no port.
 
 Register block
 ~~~~~~~~~~~~~~
@@ -146,7 +174,7 @@ E2   header slot: extractor and decoder results                     tile        
 E3   pick register: port, start, size, flags                        tile                       3
 E4   rewritten copy                                                 tile  far side             4
 E5   tile output register, copy buffer bypassed when empty          tile  spine edge           5
-E6   merge register: queue, tile number and discard written         top   spine beside the row 6
+E6   merge register (two entries): queue, tile number and discard   top   spine beside the row 6
 E7   link output register and skid entry, copy on ``qm*_copy``      top   north band           7
 ==== ============================================================== ===== ==================== =====
 
@@ -154,8 +182,8 @@ The allocator grants a header on the edge that accepts it, when a tile has credi
 points its grant at the tile of its row that last received a header, so on an idle engine the copy moves into
 E6 on the edge after E5 whichever tile made it. The first copy of a header therefore stands on its queue-manager
 link after E7, 7 ``clk_core`` cycles after the edge that accepted the header. The bound is 12 cycles (Interface,
-Queue-manager links), so 5 cycles are spare. A spare cycle can become a repeater stage on the spine if placed
-timing needs one. The testbench run ``+test=latency`` measures it on tile 0 and gives 7 in the bench check of
+Queue-manager links), so 5 cycles are spare. A spare cycle may become a register stage on ingress if placed
+timing needs one, never between E6 and E7 or on their flag's wire (see Flow control between E6 and E7). The testbench run ``+test=latency`` measures it on tile 0 and gives 7 in the bench check of
 ``signoff run signoff/mce_top.toml --only design,bench``.
 
 Throughput
@@ -466,7 +494,9 @@ once the tile outline of the first full pass replaces the provisional one.
 The first synthesis of the top (``make top-synth``) gives 24,257 cells and 6,068 flops, 3,421 um2, against the
 planned 14,000 cells and about 6,000 flops. The specification's ceiling of 28,000 cells applies to the
 synthesized netlist, so the spine repeaters and hold buffers that placement and repair add do not count against
-it. Of the flops, 1,521 sit in the south band, 2,180 in the north band and about 630 beside each merge.
+it. Of the flops, 1,521 sit in the south band, 2,180 in the north band and about 630 beside each merge. The
+merge's spare entry (Flow control between E6 and E7) adds 272 flops beside each merge, 1,088 in all, after that
+synthesis.
 
 Power grid and IR drop
 ----------------------

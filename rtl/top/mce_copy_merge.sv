@@ -42,14 +42,19 @@ module mce_copy_merge
   logic                      move;
   logic                      merge_valid;
   logic                      merge_next_valid;
+  logic                      merge_load;
   logic [COPY_BITS-1:0]      merge_copy;
+  logic                      spare_valid;
+  logic                      spare_next_valid;
+  logic                      spare_load;
+  logic [COPY_BITS-1:0]      spare_copy;
+  logic                      link_full;
   logic [COPY_BITS-1:0]      source_copy;
   logic [COPY_BITS-1:0]      mapped_copy;
   logic [MAP_ENTRY_BITS-1:0] entry;
   logic [MAP_ENTRY_BITS-1:0] west_entry;
   logic [MAP_ENTRY_BITS-1:0] east_entry;
   logic                      skid_valid;
-  logic                      skid_next_valid;
   logic                      grant_allowed;
   logic                      west_sure;
   logic                      east_sure;
@@ -57,6 +62,7 @@ module mce_copy_merge
   logic                      last_east;
   logic                      expect_east;
   logic                      merge_clk;
+  logic                      spare_clk;
 
   // Take the granted tile's copy
   assign take = (west_grant & west_valid) | (east_grant & east_valid);
@@ -93,27 +99,54 @@ module mce_copy_merge
     source_copy[DESC_DISCARD] | ~entry[QUEUE_BITS]
   };
 
-  // Move the merge register into the link output
-  assign move = merge_valid & ~skid_valid;
-  assign merge_next_valid = take | (merge_valid & ~move);
+  // Two merge entries, first in, first out: the merge register (the head) and a spare entry behind it
+  // The link output (E7) has two entries. Its registered state stands for the credits that the merge holds:
+  // with o entries occupied and the transfer flag s of this cycle, count + s = 2 - o, so a move is allowed
+  // while the skid entry is empty, and qm*_ready reaches no register outside the north band.
+  assign link_full = skid_valid;
+  assign move = merge_valid & ~link_full;
+
+  // The head takes the spare's copy when the spare is occupied, otherwise the tile's copy
+  assign merge_load = merge_valid ? (move & (spare_valid | take)) : take;
+  // The merge never takes a copy while the spare is occupied, because the grant waits for a free spare
+  assign spare_load = take & merge_valid & ~move;
+  assign merge_next_valid = take | spare_valid | (merge_valid & ~move);
+  assign spare_next_valid = (spare_valid | take) & merge_valid & ~move;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       merge_valid <= 1'b0;
+      spare_valid <= 1'b0;
     end else begin
       merge_valid <= merge_next_valid;
+      spare_valid <= spare_next_valid;
     end
   end
 
   mce_clock_gate u_merge_gate (
     .clk         (clk),
-    .enable      (take | ~reset_n),
+    .enable      (merge_load | ~reset_n),
     .test_enable (scan_en),
     .gated_clk   (merge_clk)
   );
 
+  mce_clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (spare_load | ~reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clk)
+  );
+
   always_ff @(posedge merge_clk) begin
-    merge_copy <= mapped_copy;
+    if (spare_valid) begin
+      merge_copy <= spare_copy;
+    end else begin
+      merge_copy <= mapped_copy;
+    end
+  end
+
+  always_ff @(posedge spare_clk) begin
+    spare_copy <= mapped_copy;
   end
 
   // Register the link output
@@ -124,15 +157,17 @@ module mce_copy_merge
     .move            (move),
     .merge_copy      (merge_copy),
     .skid_valid      (skid_valid),
-    .skid_next_valid (skid_next_valid),
     .link_valid      (link_valid),
     .link_ready      (link_ready),
     .link_copy       (link_copy),
     .sent            (sent)
   );
 
-  // Grant only when the merge register will have room next edge
-  assign grant_allowed = ~merge_next_valid | ~skid_next_valid;
+  // Grant a cycle ahead, only while the spare will be free after the next edge
+  // A copy granted now is taken on the edge after next, into the head or the spare. The grant cannot count the
+  // space that a move in the next cycle frees, so an entry is granted again two cycles after it was filled,
+  // and the two entries keep one copy per cycle. qm*_ready reaches the grant only through registers.
+  assign grant_allowed = ~spare_next_valid;
 
   // Prefer a tile that will still hold its copy
   // A tile being taken now may or may not have another copy, so it goes after one that surely has.

@@ -11,7 +11,6 @@ module mce_link_output
   input  logic                 move,
   input  logic [COPY_BITS-1:0] merge_copy,
   output logic                 skid_valid,
-  output logic                 skid_next_valid,
 
   // Queue-manager link
   output logic                 link_valid,
@@ -25,11 +24,14 @@ module mce_link_output
   logic                 output_free;
   logic                 output_load;
   logic                 skid_load;
+  logic                 skid_next_valid;
   logic [COPY_BITS-1:0] skid_copy;
   logic                 output_clk;
   logic                 skid_clk;
 
   // Free the output register on a transfer
+  // qm*_ready reaches only the registers of this unit, which sit in the north band. The merge sees the
+  // registered link_valid and skid_valid only.
   assign output_free = ~link_valid | link_ready;
 
   // Fill the output register first, then the skid entry
