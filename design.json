@@ -86,9 +86,9 @@
       "+test=maps",
       "+test=back_to_back",
       "+test=registers",
-      "+test=core_resets",
-      "+test=register_resets",
+      "+test=core_resets +register_resets",
       "+test=fairness",
+      "+test=back_pressure",
       "+test=shift"
     ]
   },

@@ -70,7 +70,8 @@ scan                            every flop a scan flop with SE from ``scan_en``,
                                 32 at the top, each traced from ``scan_in[i]`` through SI pins, buffers,
                                 inverters and lockup latches to ``scan_out[i]``, every scan flop on exactly
                                 one chain, lengths within 5% of the longest, and at the top a lockup latch
-                                at every crossing between phase groups
+                                at every crossing between phase groups and each chain's first and last top
+                                flop within 50 um of its scan port (reported for the tile)
 =============================== =====================================================================
 
 At stage ``gpl`` the chains are not stitched yet. The script then says so in the scan row and does not judge
@@ -254,3 +255,244 @@ flat_timing  the same netlists with one loaded net left out of each    warnings,
 The tile's floorplan and clock cases read its placed database (``build/mce_tile/3_place.odb``), and the top's
 floorplan case reads ``build/mce_top/3_1_gpl.odb``, so both flows must have run that far. The lockup latch rule
 is tested on made-up chains, because no top chain is built yet.
+
+Testbench
+---------
+
+The top testbench (``tb/mce_tb.sv``) drives both parser links from the vector sets in ``tests/cases``, which
+``model/make_vectors.py`` writes from the reference model, and checks every copy on the four queue-manager links
+against the model's copies. The tile's sign-off runs the same bench with the tile tested where it stands
+(``dut.u_tile_0``). Every run starts from random register contents and random inputs, then applies both resets at
+their minimum length. You run it through sign-off, from the project's root:
+
+.. code-block:: sh
+
+   signoff run signoff/mce_top.toml -D 'tile_model=rtl/tile/*.sv' --only design,bench
+
+Sign-off allows twelve runs. Each is named by its plusargs and ends with ``BENCH PASS`` or ``BENCH FAIL`` and the
+reason.
+
+=============================================================== ==================================================
+Run                                                             Traffic and result
+=============================================================== ==================================================
+``+test=workload``                                              both parser links valid in every cycle, every link
+                                                                ready. Fails below 4,000 copies and 2,000 headers
+                                                                per 1,000 cycles in its steady window
+``+test=latency``                                               24 headers into an idle engine. The first copy
+                                                                must stand on its link exactly 7 cycles after the
+                                                                header was accepted (bound 12)
+``+test=directed``                                              directed headers with every map entry disabled,
+                                                                with a uniform map, and tree lengths adding up to
+                                                                32
+``+test=random +seed=2``                                        random headers, unequal maps, three phases of
+                                                                valid and ready rates
+``+test=random +seed=3 +mode=capture +register_resets``         the same traffic in the capture configuration,
+                                                                then the register resets
+``+test=maps``                                                  disabled entries, map writes that meet copies in
+                                                                flight, broadcast writes
+``+test=back_to_back``                                          bursts into one tile. No link may idle once the
+                                                                tile's next header is due
+``+test=registers``                                             reset values, every map bit as 1 and 0, unused
+                                                                addresses, counters read while counting and
+                                                                cleared
+``+test=core_resets +register_resets``                          core resets in mid-traffic and at every offset of
+                                                                a register write, then register resets at every
+                                                                offset and both resets together
+``+test=fairness``                                              every link held, tile alternation in the merge,
+                                                                fairness between the parser links
+``+test=back_pressure``                                         back-pressure on the queue-manager links (below)
+``+test=shift``                                                 register port in test mode, 0101 into every chain,
+                                                                then functional traffic after both resets
+=============================================================== ==================================================
+
+On the RTL of commit 36fa845, ``signoff run signoff/mce_top.toml -D 'tile_model=rtl/tile/*.sv' --only
+lock,design,bench,coverage,mutants`` passed every run. The workload run gave 4,000 copies and 2,000 headers per
+1,000 cycles and the latency run 7 cycles. Coverage reached 100% of 366 lines and of 165 branches. The mutants
+check caught 29 of 30 mutants drawn over all modules (one more was proved equivalent) and 19 of 20 in control
+logic. The two survivors are discussed below.
+
+Checks
+~~~~~~
+
+Each check is gated only by its own condition, as the table gives. The bench sees the engine at its ports alone
+(see What the testbench does not check).
+
+========================= ======== ===================================================== ==============================
+Check                     Clock    Condition                                             Active
+========================= ======== ===================================================== ==============================
+copies                    clk_core every field against the model, the order within its   after the first core reset
+                                   header, tile number and map entry. A copy of a
+                                   header accepted before a core reset, a second copy
+                                   and a copy never accepted all fail
+link hold                 clk_core ``qm*_valid`` and ``qm*_copy`` unchanged until the    outside a core reset
+                                   transfer
+``g_link[k].full_rate``   clk_core ``qm*_valid`` high at every edge with ``qm*_ready``   while the run marks the link's
+                                   high                                                  row as holding copies, outside
+                                                                                         a core reset
+``scan_en_*``             each     ``scan_en`` exactly 0 (not 1, X or Z) at every edge   always
+                                   in functional mode and in the capture run, known in
+                                   shift. One check for each of the five clocks
+                                   (``scan_en_core``, ``scan_en_reg``,
+                                   ``scan_en_shift_1`` to ``scan_en_shift_3``)
+reset outputs             clk_core ``pl*_ready`` and ``qm*_valid`` low                   from 5 edges into a core reset
+register reset            clk_reg  ``reg_ack`` and ``reg_rdata`` low                     from 4 edges into a register
+                                                                                         reset
+register handshake        clk_reg  the four-phase order, ``reg_rdata`` changed only by   outside a register reset
+                                   a read acknowledge
+counters                  clk_reg  each counter read back against the bench's count      at idle, after each part of a
+                                                                                         run
+========================= ======== ===================================================== ==============================
+
+The credit counter's two immediate assertions (``credit spent with none left`` and ``credit returned beyond the
+limit``) are guarded by the counter's reset input only. That input comes from a reset register that starts at a
+random value, as do the count and the tiles' credit returns, so the assertions mean nothing until a core reset has
+reached the counter. The bench therefore switches off the design's immediate assertions, and only those
+(``$assertcontrol`` with the immediate assertion types), from time zero until the core reset has been low for 5
+``clk_core`` edges, and in the shift run from the start of shifting until the next core reset has done the same.
+The bench's own assertions are concurrent and stay on. The back-pressure run then shows that the guard holds: the
+number of headers that the engine takes with every link held depends on every credit counter starting from
+``TILE_CREDITS``, and it is checked after the random start and again after a core reset in mid-traffic.
+
+Back-pressure run
+~~~~~~~~~~~~~~~~~
+
+With every queue-manager link held, the engine fills up and then refuses headers. For one-copy headers the
+number that it takes is fixed by its storage, so the bench checks it exactly:
+
+================================================= ================= ===========
+Place                                             Copies or headers Engine
+================================================= ================= ===========
+copy buffer and output register of a tile         8 + 1             72
+header credits of a tile                          3                 24
+merge entries of a row (E6)                       2                 8
+link output register and skid entry of a row (E7) 2                 8
+skid buffers of the parser links                  2 per link        4
+total                                                               116
+================================================= ================= ===========
+
+Each row therefore holds 28 copies when its link is released. One entry fewer in the merge gives 112, and a merge
+that writes an occupied entry or a link output that overflows takes more than 116 and then loses copies.
+
+The run has three parts, all with every copy checked against the model:
+
+1. After the random start, every link is held while one-copy headers are offered. The engine must take exactly
+   116. All links are then released together, and each must carry a copy at each of the 28 edges that follow.
+2. Sixteen-copy headers are offered on both parser links, so every row always holds copies, and
+   ``g_link[k].full_rate`` is on for every link: 200 cycles with every link ready, every link held for 200 cycles
+   and released, each link held alone for 200 cycles while the others run, ready toggling in every cycle (in
+   phase, then staggered by one cycle between links), ready high one cycle in three and two in three, the drop
+   sweep below, and random readiness at 50% and 85%.
+3. Every link is held and filled with one-copy headers as in part 1 (116 taken, so every merge entry and every
+   link output entry is occupied), and ``rst_core_n`` is asserted for its minimum of 16 cycles at a random
+   point in the cycle. No copy of the 116 headers may appear afterwards. The engine must again take exactly 116
+   with every link held, carry a copy at each of the 28 edges after the release, and then carry 1,000 copies per
+   1,000 cycles on each link over 500 cycles of sixteen-copy traffic.
+
+The specification gives no count of cycles from the release of a held link to full rate. The run measures none:
+the first edge with ``qm*_ready`` high after the release carries a copy, and so does every later one while the
+row holds copies.
+
+The drop sweep lowers ``qm*_ready`` for 1 to 4 cycles after each stretch of 1 to 8 ready cycles, every
+combination repeated four times, with the links staggered by one cycle. It aims the drops at cycles in which the
+merge's grant register is high for a tile that holds a copy, which the bench cannot see. In a stretch of n cycles
+in which a link carries a copy at every edge, the merge and the link output hold at most 4 copies between them,
+so at least n - 3 of those cycles take a copy from a tile, and the grant is high for a tile with a copy in each
+of them. A copy of the bench with a probe on the grant registers, run once outside sign-off on the RTL of commit
+36fa845, counted 214 to 216 of the 320 ready-low cycles of the sweep on each link in a cycle in which the grant was
+high for a tile holding a copy.
+
+What the testbench does not check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off design check refuses a bench that reaches inside the design (item ``bench/inside``), and the
+gate-level runs of the same bench have no internal names. The bench therefore has no probe of internal signals,
+and the properties below are checked at the ports instead:
+
+- A merge entry that is written while both entries are occupied loses a copy. The model check then reports the
+  next copy of that header as wrong, or the run ends with headers still open, and the held count of 116 counts
+  the four entries of each row. The probed copy of the bench above found no such write in any of the twelve runs.
+- The link output cannot overflow by construction: ``move`` requires the skid entry to be empty, and the skid
+  entry loads only on a move. A merge that ignored this lost copies and took 598 headers in the back-pressure run
+  (see the faults below).
+- A drop of ``qm*_ready`` is aimed at grant cycles by the sweep above, not placed on a probed grant.
+
+The statistics counters are 32 bits wide and wrap (Interface, Register port), but no run takes one across
+2^32. The interface can only clear a counter, and 2^32 copies on one link take 3.8 s of ``clk_core``, more than
+10 hours of simulation at the bench's speed (25,000 to 100,000 cycles per second in these runs). The largest
+count in any run is below 2^15, so bits 15 to 31 of each counter and of ``reg_rdata`` are read only as 0.
+
+The simulator of the sign-off bench (Verilator) has two states, so the X and Z arm of the ``scan_en`` checks
+cannot fire in sign-off. The checks are written for a four-state simulator as well.
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+Two of the top's mutants survive every run in the mutants check on the RTL of commit 36fa845 (numbers as that
+check draws them). Both are equivalent, by the following arguments, so no test can catch them:
+
+====== ================================== ==================================================================
+Mutant Change                             Why no output can change
+====== ================================== ==================================================================
+30     the reset term of the clock-gate   The term only makes entry 7 load the crossbar's copy at an edge
+       enable of copy buffer entry 7 in   with ``rst_n`` low, and the entry has no reset value. A buffer
+       tile 1 stuck at 0                  entry reaches ``out_copy`` only at an edge where ``buffer_count``
+       (``mce_copy_scheduler``)           is not zero and ``read_pointer`` names it. After an edge with
+                                          ``rst_n`` low the count and both pointers are zero, and the count
+                                          rises only with a write at ``write_pointer``, so an entry that is
+                                          read has been written since the last reset edge through the
+                                          gate's other term, which the mutant keeps. At the first reset edge
+                                          the value read is the one from before that edge, the same in both
+                                          designs. The entry reaches no other output.
+106    ``begin_access`` inverted as the   The mutant loads ``command_data`` at every edge except the one
+       load condition of                  after ``begin_access``. The data is used only by the map write,
+       ``command_data``                   through the configuration bus register that loads it at the
+       (``mce_register_access``)          second edge after ``begin_access``, so the mutant writes the
+                                          ``held_data`` of one cycle later. ``held_data`` changes only when
+                                          the ``clk_reg`` side starts a request, while ``request_level`` is
+                                          low. ``request_level`` was high at least 2 ``clk_core`` edges
+                                          before ``begin_access`` (the synchronizer) and stays high until
+                                          the acknowledge returns. A register reset can drop it earlier, but
+                                          a new start then waits for the reset and 7 ``clk_reg`` cycles, at
+                                          least 11 ``clk_reg`` cycles, while the synchronized request of the
+                                          old one falls within 2 ``clk_core`` edges. In both modes
+                                          ``held_data`` is therefore the same in the two cycles.
+====== ================================== ==================================================================
+
+Faults that show the checks failing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each check of the back-pressure run and each changed check was seen to fail once on a bad input, a copy of the
+RTL or of the bench with one change. The first two faults are also ``[[fault]]`` entries of
+``signoff/mce_top.toml`` (``tests/faults/merge_credit_next_cycle.patch`` and
+``tests/faults/scan_en_at_register_edge.patch``), which the faults check plants in a copy of the project. In
+``signoff run signoff/mce_top.toml -D 'tile_model=rtl/tile/*.sv' --only faults`` the bench caught all four faults
+of the configuration, these two with the failure lines given.
+
+=============== ======================================= ======================== =================================================
+Fault           Change                                  Run                      Failure
+=============== ======================================= ======================== =================================================
+late credit     the merge counts a returned credit only ``+test=workload``       ``workload: 2667 copies per 1000 cycles, below
+                from the cycle after the transfer flag                           4000``
+                (``link_full`` also set by
+                ``link_valid & sent``)
+\               \                                       ``+test=back_pressure``  ``qm0_valid low at a ready edge while its row
+                                                                                 holds copies``
+scan_en pulse   ``scan_en`` high for 0.1 ns around a    ``+test=random +seed=2`` ``scan_en is high outside shifting, at a clk_reg
+                ``clk_reg`` edge, between ``clk_core``                           edge``. The bench of commit 36fa845 passes on
+                edges                                                            the same change
+first plan      the merge and link output of commit     ``+test=back_pressure``  ``112 one-copy headers taken with every link
+                17b0c33 (one merge entry, ``qm*_ready``                          held, expected 116``. The workload run passes
+                in the grant)                                                    on it
+one entry       a grant only while the head will be     ``+test=workload``       ``workload: 2000 copies per 1000 cycles, below
+                free after the next edge, so the spare                           4000``
+                entry is never used
+\               \                                       ``+test=back_pressure``  ``112 one-copy headers taken with every link
+                                                                                 held, expected 116``
+skid overflow   ``move`` ignoring the skid entry        ``+test=back_pressure``  ``598 one-copy headers taken with every link
+                                                                                 held, expected 116``
+credit refund   a refund in the same cycle as a         ``+test=workload``       ``credit spent with none left``
+                delivery adds a credit in the credit
+                counter
+\               \                                       ``+test=shift``          ``credit returned beyond the limit``, in the
+                                                                                 register part before the shift
+=============== ======================================= ======================== =================================================

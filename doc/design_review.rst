@@ -89,7 +89,7 @@ built" is the intended cover and has not been made.
      - Top and tiles take reset on the same edge, handshake outputs clear on that edge, and credit counters
        restart only when both sides have left reset. Forcing outputs low from the raw reset was not taken,
        because it would change them in mid-cycle at a neighbour's synchronous input.
-     - ``+test=core_resets``, ``+test=register_resets``
+     - ``+test=core_resets +register_resets``
    * - R11
      - 3,400 um2 of placed cells in a 6,300 um2 core reads 54%, but tree, repair and hold buffers add 8 to 24%,
        so the routed tile would read 58 to 67%.
@@ -170,7 +170,9 @@ built" is the intended cover and has not been made.
      - serious
      - ``qm*_ready`` reaches only the link output's registers in the north band. The merge learns of space in
        E7 from those registers and holds two entries (Specification, Flow control between E6 and E7).
-     - the review of the change below; placed and routed timing of the top (top pass 4)
+     - the review of the change below; ``+test=back_pressure``, in which every link must carry a copy at every
+       ready edge through held, toggling and random ready patterns and a core reset with every entry full;
+       placed and routed timing of the top (top pass 4)
    * - R22
      - With every link ready, a register between E6 and E7 or a merge that counted a returned credit only from the
        next cycle recycles each credit in three cycles, so each link carries 2 copies every 3 cycles (2.67
@@ -178,7 +180,9 @@ built" is the intended cover and has not been made.
      - serious
      - The credit available in a cycle is the count plus the transfer flag of that cycle, for the move and the
        grant, and nothing sits between E6 and E7 or on the flag's wire.
-     - ``+test=workload`` (4,000 copies and 2,000 headers per 1,000 cycles), and the directed back-pressure runs
+     - ``+test=workload`` (4,000 copies and 2,000 headers per 1,000 cycles, and a failure below either), and
+       ``+test=back_pressure``, which fails on a merge that counts a returned credit a cycle late (Checks,
+       Testbench)
    * - R23
      - In the first form of the change the grant also waited for "the head will surely move in the next cycle"
        when both merge entries were to be occupied. That never coincides: the spare fills only on a cycle without

@@ -40,7 +40,7 @@ Port                     Width Direction Description
 Parser links
 ------------
 
-``pl*_ready`` and every other output of the engine is driven from a register. The engine samples ``pl*_header`` and ``pl*_sideband`` only on an edge where ``pl*_valid`` and ``pl*_ready`` are both high. The parser may raise or lower ``pl*_valid`` in any cycle. The engine never relies on a header being held after a cycle in which it was not accepted.
+``pl*_ready`` and every other output of the engine is driven from a register, apart from the constant bits of ``qm*_copy`` (Queue-manager links). The engine samples ``pl*_header`` and ``pl*_sideband`` only on an edge where ``pl*_valid`` and ``pl*_ready`` are both high. The parser may raise or lower ``pl*_valid`` in any cycle. The engine never relies on a header being held after a cycle in which it was not accepted.
 
 Each accepted header goes to one of the eight tiles. The choice of tile is free and depends on other traffic. When both links hold a header and only one of them can be placed in a tile, the link that was refused keeps priority until it has been granted, so neither link can be starved by the other.
 
@@ -101,7 +101,7 @@ Copies of different headers may leave in any order, on the same link or on diffe
 Queue-manager links
 -------------------
 
-``qm*_valid`` and ``qm*_copy`` are driven from registers. Once ``qm*_valid`` is high it stays high, and ``qm*_copy`` stays unchanged, until the edge on which ``qm*_ready`` is high. The queue manager may change ``qm*_ready`` in any cycle.
+``qm*_valid`` and ``qm*_copy`` are driven from registers, except the two bits of ``qm*_copy`` that carry the tile's row (constant on each link), which are tied. Once ``qm*_valid`` is high it stays high, and ``qm*_copy`` stays unchanged, until the edge on which ``qm*_ready`` is high. The queue manager may change ``qm*_ready`` in any cycle.
 
 Link k carries the copies of the two tiles in row k: tile k (west column) and tile 4+k (east column). With every link ready, every link can carry one copy per cycle.
 

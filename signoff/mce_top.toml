@@ -182,3 +182,9 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/scan_en_in_functional_mode.patch"
 fails = "bench"
+[[fault]]
+patch = "tests/faults/scan_en_at_register_edge.patch"
+fails = "bench"
+[[fault]]
+patch = "tests/faults/merge_credit_next_cycle.patch"
+fails = "bench"

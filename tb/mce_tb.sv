@@ -37,6 +37,16 @@ module mce_tb;
   // Copies past the merge that may still carry a replaced map entry
   localparam int MAP_COPIES_IN_FLIGHT = 4;
 
+  // Sustained workload, every link ready
+  localparam int WORKLOAD_COPIES_PER_KCYCLE = 4000;
+  localparam int WORKLOAD_HEADERS_PER_KCYCLE = 2000;
+
+  // One-copy headers that the engine takes with every link held: each tile's copy buffer, output register
+  // and header credits, each row's two merge entries and two link output entries, and both skid buffers
+  localparam int TILE_HELD = COPY_BUFFER_ENTRIES + 1 + TILE_CREDITS;
+  localparam int ROW_HELD = 2 * TILE_HELD + 2 + 2;
+  localparam int HELD_SINGLE_HEADERS = ROWS * ROW_HELD + 2 * PARSER_LINKS;
+
   localparam real REG_PERIOD_NS = 4.0;
   localparam real SHIFT_PERIOD_NS = 5.0;
   localparam int CORE_RESET_CYCLES = 16;
@@ -241,11 +251,18 @@ module mce_tb;
   localparam int READY_RANDOM = 2;
   localparam int READY_PULSE = 3;
   localparam int READY_MASK = 4;
+  localparam int READY_PATTERN = 5;
   int ready_mode;
   logic [3:0] ready_mask;
   int ready_percent;
   int pulse_period;
   int pulse_count;
+  logic [31:0] ready_pattern;
+  int pattern_length;
+  int pattern_stagger;
+
+  // Links that must carry a copy at every ready edge
+  logic [3:0] full_rate_expected;
 
   // Link history for the back-to-back check
   bit record_history;
@@ -444,10 +461,6 @@ module mce_tb;
     bit accepted [2];
 
     cycle++;
-
-    // Check that scan_en is low at every functional and capture edge, which the constraints' hold exceptions on
-    // the lockup latches rely on
-    if ((!test_mode || capture_run) && scan_en === 1'b1) fail("scan_en is high outside shifting");
     valid = '{qm0_valid, qm1_valid, qm2_valid, qm3_valid};
     ready = '{qm0_ready, qm1_ready, qm2_ready, qm3_ready};
     copy = '{qm0_copy, qm1_copy, qm2_copy, qm3_copy};
@@ -460,7 +473,7 @@ module mce_tb;
       core_reset_edges++;
       if (core_reset_edges >= CORE_RESET_ENTRY) begin
         core_checking = 1;
-        $asserton;
+        $assertcontrol(3, 14);
         for (int l = 0; l < 2; l++)
           if (pl_ready[l] !== 1'b0) fail($sformatf("pl%0d_ready high %0d edges into a core reset", l, core_reset_edges));
         for (int k = 0; k < 4; k++)
@@ -534,6 +547,37 @@ module mce_tb;
     end
   end
 
+  // Check scan_en at every edge of every clock
+  // It must be exactly 0 at every functional and capture edge, which the constraints' hold exceptions on the
+  // lockup latches rely on, and known in shift. The phase clocks and clk_reg can see a pulse that misses clk_core.
+  function automatic bit scan_en_right();
+    if (!test_mode || capture_run) return scan_en === 1'b0;
+    return !$isunknown(scan_en);
+  endfunction
+
+  function automatic string scan_en_message(input string clock);
+    if (scan_en === 1'b1) return $sformatf("scan_en is high outside shifting, at a %s edge", clock);
+    return $sformatf("scan_en is %b, not a known level, at a %s edge", scan_en, clock);
+  endfunction
+
+  scan_en_core: assert property (@(posedge clk_core) scan_en_right()) else fail(scan_en_message("clk_core"));
+  scan_en_reg: assert property (@(posedge clk_reg) scan_en_right()) else fail(scan_en_message("clk_reg"));
+  scan_en_shift_1: assert property (@(posedge clk_shift_1) scan_en_right()) else fail(scan_en_message("clk_shift_1"));
+  scan_en_shift_2: assert property (@(posedge clk_shift_2) scan_en_right()) else fail(scan_en_message("clk_shift_2"));
+  scan_en_shift_3: assert property (@(posedge clk_shift_3) scan_en_right()) else fail(scan_en_message("clk_shift_3"));
+
+  // Check that a link whose row holds copies carries one at every ready edge
+  logic [3:0] qm_valid_bus;
+  logic [3:0] qm_ready_bus;
+  assign qm_valid_bus = {qm3_valid, qm2_valid, qm1_valid, qm0_valid};
+  assign qm_ready_bus = {qm3_ready, qm2_ready, qm1_ready, qm0_ready};
+
+  for (genvar k = 0; k < 4; k++) begin : g_link
+    full_rate: assert property (@(posedge clk_core) disable iff (core_in_reset || !core_checking)
+      full_rate_expected[k] && qm_ready_bus[k] |-> qm_valid_bus[k])
+      else fail($sformatf("qm%0d_valid low at a ready edge while its row holds copies", k));
+  end
+
   // Parser link drivers
   always @(negedge clk_core) begin
     for (int l = 0; l < 2; l++) begin
@@ -584,6 +628,7 @@ module mce_tb;
       READY_RANDOM: for (int k = 0; k < 4; k++) ready[k] = random_below(100) < ready_percent;
       READY_PULSE: ready = pulse_count % pulse_period == 0 ? 4'b0001 << (pulse_count / pulse_period) % 4 : 4'b0000;
       READY_MASK: ready = ready_mask;
+      READY_PATTERN: for (int k = 0; k < 4; k++) ready[k] = ready_pattern[(pulse_count + k * pattern_stagger) % pattern_length];
       default: ready = 4'b0000;
     endcase
     if (junk_inputs) ready = 4'(random32());
@@ -883,6 +928,8 @@ module mce_tb;
     longint headers_start;
     longint copies_end;
     longint headers_end;
+    longint copies_rate;
+    longint headers_rate;
     load_map(MAP_UNIFORM, 1);
     ready_mode = READY_HIGH;
     send(0, SET_WORKLOAD, 100000, 0, 100);
@@ -900,8 +947,14 @@ module mce_tb;
     copies_end = link_transfers[0] + link_transfers[1] + link_transfers[2] + link_transfers[3];
     headers_end = headers_accepted[0] + headers_accepted[1];
     if (!failed) $display("FIGURE workload_window_to_ns %0d", longint'($realtime));
-    if (!failed) $display("FIGURE copies_per_kcycle %0d", (copies_end - copies_start) * 1000 / (cycle - window_start));
-    if (!failed) $display("FIGURE headers_per_kcycle %0d", (headers_end - headers_start) * 1000 / (cycle - window_start));
+    copies_rate = (copies_end - copies_start) * 1000 / (cycle - window_start);
+    headers_rate = (headers_end - headers_start) * 1000 / (cycle - window_start);
+    if (!failed) $display("FIGURE copies_per_kcycle %0d", copies_rate);
+    if (!failed) $display("FIGURE headers_per_kcycle %0d", headers_rate);
+    if (copies_rate < WORKLOAD_COPIES_PER_KCYCLE)
+      fail($sformatf("workload: %0d copies per 1000 cycles, below %0d", copies_rate, WORKLOAD_COPIES_PER_KCYCLE));
+    if (headers_rate < WORKLOAD_HEADERS_PER_KCYCLE)
+      fail($sformatf("workload: %0d headers per 1000 cycles, below %0d", headers_rate, WORKLOAD_HEADERS_PER_KCYCLE));
 
     // Headers spread over every tile: each within half and one and a half times an even share
     for (int t = 0; t < TILES; t++) begin
@@ -1397,7 +1450,7 @@ module mce_tb;
 
     // Test mode bypasses the synchronizer, so the reset has passed the
     // distribution flops well within its four cycles
-    $asserton;
+    $assertcontrol(3, 14);
     repeat (2) @(negedge clk_reg);
     register_write(8'h01, 32'h1A5);
     expect_read(8'h01, 32'h1A5, "test mode");
@@ -1409,7 +1462,9 @@ module mce_tb;
 
     // Stop judging the credit accounting for the shift. The chains shift
     // through every tile's credit return, so the top counts pattern bits.
-    $assertoff;
+    // Only the design's immediate assertions are held off, the bench's own
+    // stay on.
+    $assertcontrol(4, 14);
     scan_en = 1;
     pattern = 0;
     for (int c = 0; c < TOP_SCAN_CHAINS; c++) begin
@@ -1442,8 +1497,8 @@ module mce_tb;
     if (!failed) $display("shift: %0d scan outputs alternating, %0d constant", count_nonzero(changes), TOP_SCAN_CHAINS - count_nonzero(changes));
 
     // Leave test mode and start again from both resets
-    // The core monitor turns the assertions back on once the core reset has reached every register, because the
-    // shift has left pattern bits in the credit counters. The tile clocks switch while clk_core is low.
+    // The core monitor turns the design's assertions back on once the core reset has reached every register,
+    // because the shift has left pattern bits in the credit counters. The tile clocks switch while clk_core is low.
     if (!failed) $display("shift: functional mode again, both resets, then traffic with every copy checked");
     scan_en = 0;
     test_mode = 0;
@@ -1462,6 +1517,147 @@ module mce_tb;
     send(1, SET_MIXED, 150, 0, 90);
     wait_drained(20000, "after the shift");
     check_counters("after the shift");
+  endtask
+
+  // Back-pressure on the queue-manager links
+  task automatic fill_held(input longint first, input string what);
+    int taken;
+    ready_mode = READY_LOW;
+    send(0, SET_SINGLE, 100000, 0, 100);
+    send(1, SET_SINGLE, 100000, 0, 100);
+    wait_core(300);
+    stop_sources();
+    taken = int'(headers_accepted[0] + headers_accepted[1] - first);
+    if (!failed) $display("back-pressure: %0d one-copy headers taken with every link held, %s", taken, what);
+    if (taken != HELD_SINGLE_HEADERS)
+      fail($sformatf("%s: %0d one-copy headers taken with every link held, expected %0d", what, taken, HELD_SINGLE_HEADERS));
+  endtask
+
+  task automatic release_held(input string what);
+    longint sent_before [4];
+    sent_before = link_transfers;
+    ready_mode = READY_HIGH;
+    full_rate_expected = 4'b1111;
+    wait_core(ROW_HELD);
+    full_rate_expected = 4'b0000;
+    for (int k = 0; k < 4; k++)
+      if (link_transfers[k] - sent_before[k] != ROW_HELD)
+        fail($sformatf("%s: qm%0d carried %0d copies in the %0d cycles after the release", what, k, link_transfers[k] - sent_before[k], ROW_HELD));
+    if (!failed) $display("back-pressure: every link carried a copy in each of the %0d cycles after the release", ROW_HELD);
+  endtask
+
+  task automatic use_pattern(input logic [31:0] pattern, input int length, input int stagger);
+    ready_pattern = pattern;
+    pattern_length = length;
+    pattern_stagger = stagger;
+    ready_mode = READY_PATTERN;
+  endtask
+
+  task automatic run_back_pressure();
+    longint window_start;
+    longint sent_before [4];
+
+    // Credit counters at their reset value and every entry empty after the random start
+    load_map(MAP_UNIFORM, 1);
+    if (!failed) $display("back-pressure: every link held after the random start");
+    fill_held(0, "after the random start");
+    release_held("after the random start");
+    wait_drained(4000, "back-pressure, first hold");
+
+    // Sixteen-copy headers keep every row busy from here on
+    if (!failed) $display("back-pressure: sixteen-copy headers, every link ready");
+    send(0, SET_FULL, 100000, 0, 100);
+    send(1, SET_FULL, 100000, 0, 100);
+    wait_core(40);
+    full_rate_expected = 4'b1111;
+    wait_core(200);
+
+    // Every link held, then released
+    if (!failed) $display("back-pressure: every link held for 200 cycles");
+    ready_mode = READY_LOW;
+    wait_core(200);
+    ready_mode = READY_HIGH;
+    wait_core(200);
+
+    // One link held while the others run
+    for (int k = 0; k < 4; k++) begin
+      if (!failed) $display("back-pressure: qm%0d held for 200 cycles", k);
+      ready_mask = ~(4'b0001 << k);
+      ready_mode = READY_MASK;
+      wait_core(200);
+      ready_mode = READY_HIGH;
+      wait_core(100);
+    end
+
+    // Ready toggling in every cycle, in phase and staggered, then one cycle in three and two in three
+    if (!failed) $display("back-pressure: ready toggling");
+    use_pattern(32'b01, 2, 0);
+    wait_core(300);
+    use_pattern(32'b01, 2, 1);
+    wait_core(300);
+    use_pattern(32'b001, 3, 1);
+    wait_core(300);
+    use_pattern(32'b011, 3, 1);
+    wait_core(300);
+
+    // Drop ready after stretches of 1 to 8 ready cycles
+    // The grant register cannot be seen from here. In a stretch of n cycles
+    // that each carry a copy, the merge and the link output hold at most 4
+    // copies, so at least n - 3 of the cycles take a copy from a tile with
+    // the grant high, and most drops meet a grant.
+    if (!failed) $display("back-pressure: ready dropped for 1 to 4 cycles after 1 to 8 ready cycles");
+    for (int high = 1; high <= 8; high++) begin
+      for (int low = 1; low <= 4; low++) begin
+        use_pattern((32'b1 << high) - 1, high + low, 1);
+        wait_core(4 * (high + low));
+        ready_mode = READY_HIGH;
+        wait_core(12);
+      end
+    end
+
+    // Random readiness
+    if (!failed) $display("back-pressure: random readiness");
+    ready_mode = READY_RANDOM;
+    ready_percent = 50;
+    wait_core(400);
+    ready_percent = 85;
+    wait_core(400);
+    ready_mode = READY_HIGH;
+    full_rate_expected = 4'b0000;
+    stop_sources();
+    wait_drained(8000, "back-pressure, sixteen-copy headers");
+
+    // A core reset with every merge and link output entry occupied
+    if (!failed) $display("back-pressure: core reset with every entry occupied");
+    fill_held(headers_accepted[0] + headers_accepted[1], "before a core reset");
+    #(core_period_ns * (random_below(100) / 100.0));
+    reset_core();
+    wait_core(1);
+    if (!failed) $display("back-pressure: reset released at %0t with %0d headers lost", $realtime, headers_lost);
+
+    // Count from the reset, because a header left on each parser link is taken during the map load
+    load_map(MAP_UNIFORM, 1);
+    fill_held(0, "after a core reset");
+    release_held("after a core reset");
+
+    // One copy per cycle on each link after the reset
+    send(0, SET_FULL, 100000, 0, 100);
+    send(1, SET_FULL, 100000, 0, 100);
+    wait_core(40);
+    full_rate_expected = 4'b1111;
+    window_start = cycle;
+    sent_before = link_transfers;
+    wait_core(500);
+    for (int k = 0; k < 4; k++) begin
+      longint rate;
+      rate = (link_transfers[k] - sent_before[k]) * 1000 / (cycle - window_start);
+      if (!failed) $display("back-pressure: qm%0d carried %0d copies per 1000 cycles after the reset", k, rate);
+      if (rate < 1000) fail($sformatf("qm%0d carried %0d copies per 1000 cycles after a core reset", k, rate));
+    end
+    full_rate_expected = 4'b0000;
+    stop_sources();
+    wait_drained(4000, "back-pressure, after the reset");
+    check_counters("back-pressure");
   endtask
 
   function automatic int count_nonzero(input int values [TOP_SCAN_CHAINS]);
@@ -1525,6 +1721,10 @@ module mce_tb;
     ready_percent = 100;
     pulse_period = 4;
     pulse_count = 0;
+    ready_pattern = '0;
+    pattern_length = 1;
+    pattern_stagger = 0;
+    full_rate_expected = 4'b0000;
     record_history = 0;
     history_start = 0;
     alone_streak = '{0, 0};
@@ -1606,8 +1806,11 @@ module mce_tb;
     // tile, and the credit counts all start at random, so the credit counter
     // can see its reset released while its count and the tile's returns are
     // still random. The entry depth covers both sides, whose resets pass the
-    // same synchronizer and one distribution flop each.
-    $assertoff;
+    // same synchronizer and one distribution flop each. The bench's own
+    // assertions are gated by their own conditions and stay on.
+    // $assertcontrol takes literal arguments here: 4 is off and 3 on, and 14
+    // selects the immediate assertion types (simple, observed and final).
+    $assertcontrol(4, 14);
 
     start_clocks();
     if (shift_run) begin
@@ -1625,6 +1828,7 @@ module mce_tb;
         "core_resets": run_core_resets();
         "register_resets": run_register_resets();
         "fairness": run_fairness();
+        "back_pressure": run_back_pressure();
         default: fail($sformatf("unknown test '%s'", test_name));
       endcase
 
