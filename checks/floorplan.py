@@ -18,6 +18,7 @@ ASPECT_TOLERANCE = 0.005
 CHANNEL_UM = 12.0
 CHAINS = {"tile": 4, "top": 32}
 CHAIN_BALANCE = 0.05
+CHAIN_END_UM = 50.0
 TOP_LAYER = {"tile": "M6", "top": "M7"}
 PIN_LAYERS = {"tile": {"M4", "M6"}, "top": {"M2", "M3", "M4", "M5", "M6", "M7"}}
 GRID_LAYERS = {"tile": {"M5", "M6"}, "top": {"M8", "M9"}}
@@ -315,6 +316,15 @@ else:
         tile_lengths = tile_chain_lengths(args.tile_database)
         check.say(f"tile chains {tile_lengths} flops, from {args.tile_database}")
     groups = phase_groups()
+    end_distances = []
+
+    # Measure from a port's pin to the centre of a chain's end flop
+    def port_distance(port, name):
+        pin = block.findBTerm(port).getBPins()[0].getBBox()
+        box = block.findInst(name).getBBox()
+        return (abs((pin.xMin() + pin.xMax() - box.xMin() - box.xMax()) / 2)
+                + abs((pin.yMin() + pin.yMax() - box.yMin() - box.yMax()) / 2)) / dbu
+
     lengths = []
     on_chain = {}
     crossing_count = 0
@@ -331,6 +341,12 @@ else:
         count, bare = crossings(chain, groups)
         crossing_count += count
         bare_crossings += bare
+        flop_names = [name for kind, name in chain.elements if kind == "flop"]
+        if flop_names:
+            for port, name in ((f"scan_in[{index}]", flop_names[0]), (f"scan_out[{index}]", flop_names[-1])):
+                end_distances.append((port_distance(port, name), port, name))
+        else:
+            end_distances.append((float("inf"), f"scan_in[{index}]", "no top flop"))
     check.row("chains traced from scan_in to scan_out", len(lengths), CHAINS[args.level],
               len(lengths) == CHAINS[args.level])
     if lengths:
@@ -341,6 +357,16 @@ else:
     missing = [inst.getName() for inst in scan_flops if inst.getName() not in on_chain]
     check.row("scan flops on no chain", f"{len(missing)} {missing[:2]}", 0, not missing)
     check.row("scan flops on two chains", f"{len(twice)} {twice[:2]}", 0, not twice)
+    if end_distances:
+        worst = max(end_distances)
+        far = [f"{port} {name} {value:.1f} um" for value, port, name in sorted(end_distances, reverse=True)
+               if value > CHAIN_END_UM]
+        label = "first and last top flop of each chain from its scan port"
+        value = f"at most {worst[0]:.1f} um ({worst[1]}, {worst[2]}); {len(far)} over {far[:3]}"
+        if args.level == "top":
+            check.row(label, value, f"<= {CHAIN_END_UM:.0f} um", not far)
+        else:
+            check.row(label, value, "report; the tile's chains end inside it", None)
     if args.level == "top":
         check.row("phase-group crossings without a lockup latch", f"{len(bare_crossings)} of {crossing_count} "
                   f"{bare_crossings[:2]}", 0, not bare_crossings)

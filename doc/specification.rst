@@ -268,8 +268,11 @@ Each tile has 4 chains, equal within 5% of their flop count. The top has 32 chai
 5. a tail segment of top flops to ``scan_out[i]``.
 
 Every top scan port is therefore timed against ``clk_core`` in shift mode. The first and last 12 flops of each
-chain are ``clk_core`` flops walked from the chain's ports, so that a port meets a flop close to it and on its own
-clock, and the rest of each segment is walked from the tile's pin. The head and tail segments are sized so that
+chain are the ``clk_core`` flops nearest the chain's ports, taken from the whole top before the other flops are
+shared out, and walked from the port, so that a port meets a flop close to it and on its own clock. Each chain's
+first and last top flop must lie within 50 um of its port. Taken among the chain's own flops beside its tile,
+chain 24 ended in the north band about 300 um from ``scan_out[24]`` at the south edge (top pass 3, run K). The
+rest of each segment is walked from the tile's pin. The head and tail segments are sized so that
 the 32 chains are equal within 5%. With the counts of the first synthesis a chain holds 971 tile flops
 (the tile's stitch after global placement gives four chains of exactly 971) and about 190 top flops, about 1,160
 in all (estimate), so one load takes about 5.8 us at 200 MHz.
@@ -416,9 +419,9 @@ reset before it starts a request. The run ``+test=random +seed=3 +mode=capture +
 failed on the port without the wait (first read after a reset 0x119, the entry written just before it 0x161).
 
 When both resets are asserted together, the core ignores the request while it is in reset and performs the
-request that is held when it leaves reset, if any. The testbench runs ``+test=core_resets`` and
-``+test=register_resets`` apply each reset at its minimum length, alone and together, in mid-traffic and over
-every cycle of a register access.
+request that is held when it leaves reset, if any. The testbench run ``+test=core_resets +register_resets``
+applies each reset at its minimum length, alone and together, in mid-traffic and over every cycle of a register
+access.
 
 Floorplan
 ---------
@@ -496,7 +499,15 @@ planned 14,000 cells and about 6,000 flops. The specification's ceiling of 28,00
 synthesized netlist, so the spine repeaters and hold buffers that placement and repair add do not count against
 it. Of the flops, 1,521 sit in the south band, 2,180 in the north band and about 630 beside each merge. The
 merge's spare entry (Flow control between E6 and E7) adds 272 flops beside each merge, 1,088 in all, after that
-synthesis.
+synthesis; the top's synthesis on that RTL gives 26,448 cells and 7,175 flops, 3,903 um2 (top pass 4).
+
+Two planned structures are buffered at placement rather than left to repair on the routed top. Each merge
+output whose loads in the north band lie more than 100 um away gets a repeater every 100 um on the line from
+the merge register to those loads, and the scan enable is built as a clustered tree of four levels with a
+repeater every 40 um on its upper wires and two delay cells at its top for capture hold. On the first routed top
+(top pass 3, run K) the merge outputs read up to 707.5 ps of slew at SS and the tree's upper inputs 610.2 ps at
+TT. Shorter spacing on the merge outputs raised the placed congestion (70 um gave 1,495 global-route overflows
+against 289 at 100 um, top pass 4).
 
 Power grid and IR drop
 ----------------------
@@ -561,8 +572,10 @@ inputs                 arrive up to 500 ps after the clock, because they come fr
                        the output register and the buffer entries, about 5 gate levels and 60 loads, and the
                        placed tile meets that budget (tile trial run, +33 ps on this path)
 outputs                leave within 250 ps of the clock, because the merge register is within 20 um
-clock                  the top's tree delivers the tile's clock pin early by the tile's own insertion delay,
-                       so that top registers and tile port registers see the same arrival within 20 ps
+clock                  the top's tree delivers each tile's clock pin early by the clock arrival at the tile's
+                       port registers (its mean, measured on the tile's extracted wires), against the mean
+                       arrival at the top registers that drive or capture that tile's pins, so that those
+                       top registers and the tile's port registers see the same arrival within 20 ps
 ``scan_en`` (capture)  arrives up to 3.5 ns after the clock: the top's 2.0 ns and 1.5 ns for its part of the
                        enable tree
 hold                   at least 10 ps of hold slack in the tile's own run, because hold inside a block reads

@@ -48,7 +48,7 @@ top_run = mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports && $(1) > $(TOP_BUILD)
 TOP_OPENROAD := openroad -no_init -no_splash -exit -threads $(TOP_THREADS)
 TOP_PYTHON_OPENROAD := openroad -python -no_splash -exit -threads $(TOP_THREADS)
 
-.PHONY: top-force top-synth top-floorplan top-place top-bumps top-stub top-cts top-grt top-route top-eco top-eco2 top-final
+.PHONY: top-force top-synth top-floorplan top-place top-bumps top-stub top-cts top-grt top-route top-eco top-eco2 top-hold top-final top-ports
 
 # Provisional tile views
 $(TOP_BUILD)/tile_stub/mce_tile_stub.lef $(TOP_BUILD)/tile_stub/mce_tile_stub_slow.lib $(TOP_BUILD)/tile_stub/mce_tile_stub_fast.lib &: \
@@ -99,7 +99,7 @@ $(TOP_BUILD)/3_2_scan.odb: $(TOP_BUILD)/3_2_scan.stamp
 	@grep '^scan_stitch:' $(TOP_BUILD)/logs/3_2_scan.log
 
 # 3 detailed placement and repair
-$(TOP_BUILD)/3_3_place.stamp: $(TOP_BUILD)/3_2_scan.odb $(TOP_SCRIPTS)/place.tcl $(TOP_SCRIPTS)/timing.tcl top-force
+$(TOP_BUILD)/3_3_place.stamp: $(TOP_BUILD)/3_2_scan.odb $(TOP_SCRIPTS)/place.tcl $(TOP_SCRIPTS)/scan_enable_tree.tcl $(TOP_SCRIPTS)/timing.tcl top-force
 	@$(STAMP) $@ $(filter-out top-force,$^) $(TOP_TILE_SLOW_LIB)
 $(TOP_BUILD)/3_3_place.odb: $(TOP_BUILD)/3_3_place.stamp
 	@$(call top_run,$(TOP_OPENROAD) $(TOP_SCRIPTS)/place.tcl,3_3_place)
@@ -112,6 +112,12 @@ $(TOP_BUILD)/3_3_place.png: $(TOP_BUILD)/3_3_place.def $(TOP_SCRIPTS)/picture.py
 	@$(call top_run,$(TOP_PYTHON_OPENROAD) $(TOP_SCRIPTS)/congestion.py $(TOP_BUILD)/3_3_place_grt.odb $(TOP_BUILD)/3_3_place_congestion.png $(TOP_BUILD)/logs/3_4_report.log $(TOP_BUILD)/reports/3_3_place_overflow.txt $(TOP_BUILD)/reports/3_3_place_congestion.rpt,congestion)
 	@cat $(TOP_BUILD)/reports/3_3_place_overflow.txt
 top-place: $(TOP_BUILD)/3_3_place.odb $(TOP_BUILD)/3_3_place.def $(TOP_BUILD)/3_3_place.png
+
+# Port paths of the placed top: each input's farthest register and each output's driver, with their slack
+$(TOP_BUILD)/reports/3_3_place_ports.txt: $(TOP_BUILD)/3_3_place.odb $(TOP_SCRIPTS)/port_paths.tcl $(TOP_SCRIPTS)/timing.tcl $(TOP_SDC) constraints/mce_top_boundary.sdc
+	@$(call top_run,$(TOP_OPENROAD) $(TOP_SCRIPTS)/port_paths.tcl,3_4_ports)
+	@grep '^port_paths:' $(TOP_BUILD)/logs/3_4_ports.log
+top-ports: $(TOP_BUILD)/reports/3_3_place_ports.txt
 
 # Bump sources for the IR-drop check
 $(TOP_BUILD)/bumps.toml: $(TOP_BUILD)/2_2_pdn.odb $(TOP_SCRIPTS)/bumps.py
@@ -130,12 +136,22 @@ TOP_CORNER_SCRIPTS := $(TOP_SCRIPTS)/corners.tcl $(TOP_SCRIPTS)/measure.tcl
 top_open = env TOP_MODE=$(2) OPEN_DB=$(1) $(TOP_OPENROAD)
 export TOP_TYPICAL_LIBS TOP_LEFS
 
+# Clock arrival at the tile's port registers, which the top's tree balances its own registers against
+export TOP_TILE_INSERTION := $(TOP_BUILD)/tile_insertion.txt
+$(TOP_BUILD)/tile_insertion.stamp: $(TOP_SCRIPTS)/tile_insertion.tcl top-force
+	@$(STAMP) $@ $(filter-out top-force,$^) build/mce_tile/6_final.odb build/mce_tile/6_final.spef \
+	  build/mce_tile/abstract_sdc/mce_tile_func.sdc build/mce_tile/abstract_sdc/mce_tile_boundary.sdc
+$(TOP_TILE_INSERTION): $(TOP_BUILD)/tile_insertion.stamp
+	@$(call top_run,env TILE_DB=build/mce_tile/6_final.odb TILE_SPEF=build/mce_tile/6_final.spef \
+	  TILE_SDC=build/mce_tile/abstract_sdc/mce_tile_func.sdc $(TOP_OPENROAD) $(TOP_SCRIPTS)/tile_insertion.tcl,tile_insertion)
+	@grep -h '^tile_insertion:' $(TOP_BUILD)/logs/tile_insertion.log
+
 # 4 clock tree, then repair: setup and hold in the functional mode, hold in shift and capture
 export TOP_SETUP_MARGIN := 5
 export TOP_HOLD_MARGIN := 12
 top_hold = env TOP_OUT_DB=$(3) $(call top_open,$(2),$(1)) $(TOP_SCRIPTS)/hold.tcl
 $(TOP_BUILD)/4_cts.stamp: $(TOP_BUILD)/3_3_place.odb $(TOP_MODE_SDCS) $(TOP_CORNER_SCRIPTS) $(TOP_SCRIPTS)/cts.tcl \
-    $(TOP_SCRIPTS)/hold.tcl top-force
+    $(TOP_SCRIPTS)/hold.tcl $(TOP_TILE_INSERTION) top-force
 	@$(STAMP) $@ $(filter-out top-force,$^) $(TOP_TILE_VIEWS) -- $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN)
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/4_cts.stamp $(TOP_FAST_LIBS)
 	@$(call top_run,$(call top_open,$(TOP_BUILD)/3_3_place.odb,func) $(TOP_SCRIPTS)/cts.tcl,4_cts_func)
@@ -186,7 +202,7 @@ top-eco: $(TOP_BUILD)/5_3_eco.odb
 # fed one level higher, slew, setup and hold repaired with wider margins, changed nets routed again
 export TOP_ECO2_HOLD_MARGIN := 15
 $(TOP_BUILD)/5_4_eco2.stamp: $(TOP_BUILD)/5_3_eco.odb $(TOP_MODE_SDCS) $(TOP_CORNER_SCRIPTS) $(TOP_SCRIPTS)/extract.tcl \
-    $(TOP_SCRIPTS)/eco2.tcl $(TOP_SCRIPTS)/eco2_route.tcl top-force
+    $(TOP_SCRIPTS)/eco2.tcl $(TOP_SCRIPTS)/scan_enable_tree.tcl $(TOP_SCRIPTS)/eco2_route.tcl top-force
 	@$(STAMP) $@ $(filter-out top-force,$^) $(TOP_TILE_VIEWS) -- $(TOP_ECO2_HOLD_MARGIN) $(TOP_LAYER_ADJUSTMENTS) $(TOP_SETUP_MARGIN)
 $(TOP_BUILD)/5_4_eco2.odb: $(TOP_BUILD)/5_4_eco2.stamp
 	@$(call top_run,env OPEN_DB=$(TOP_BUILD)/5_3_eco.odb TOP_SPEF=$(TOP_BUILD)/5_3_eco.spef $(TOP_OPENROAD) $(TOP_SCRIPTS)/extract.tcl,5_4_eco2_extract)
@@ -203,8 +219,34 @@ $(TOP_BUILD)/5_4_eco2.odb: $(TOP_BUILD)/5_4_eco2.stamp
 	@grep -ahE '^eco_route:' $(TOP_BUILD)/logs/5_4_eco2_route.log
 top-eco2: $(TOP_BUILD)/5_4_eco2.odb
 
+# 5 hold ECO on the second round's routed database, judged on the extracted wires that sign-off reads: hold
+# repaired at the fast corner in each mode, changed nets routed again, then every mode timed on a new extraction
+export TOP_HOLD_ECO_MARGIN := 5
+$(TOP_BUILD)/5_5_hold.stamp: $(TOP_BUILD)/5_4_eco2.odb $(TOP_MODE_SDCS) $(TOP_CORNER_SCRIPTS) $(TOP_SCRIPTS)/extract.tcl \
+    $(TOP_SCRIPTS)/eco_hold.tcl $(TOP_SCRIPTS)/eco2_route.tcl $(TOP_SCRIPTS)/hold_judge.tcl top-force
+	@$(STAMP) $@ $(filter-out top-force,$^) $(TOP_TILE_VIEWS) -- $(TOP_HOLD_ECO_MARGIN) $(TOP_LAYER_ADJUSTMENTS) $(TOP_SETUP_MARGIN)
+$(TOP_BUILD)/5_5_hold.odb: $(TOP_BUILD)/5_5_hold.stamp
+	@$(call top_run,env OPEN_DB=$(TOP_BUILD)/5_4_eco2.odb TOP_SPEF=$(TOP_BUILD)/5_4_eco2.spef $(TOP_OPENROAD) $(TOP_SCRIPTS)/extract.tcl,5_5_hold_extract)
+	@$(call top_run,env TOP_SPEF=$(TOP_BUILD)/5_4_eco2.spef TOP_OUT_DB=$(TOP_BUILD)/5_5_hold_func.odb $(call top_open,$(TOP_BUILD)/5_4_eco2.odb,func) $(TOP_SCRIPTS)/eco_hold.tcl,5_5_hold_func)
+	@$(call top_run,env TOP_SPEF=$(TOP_BUILD)/5_4_eco2.spef TOP_OUT_DB=$(TOP_BUILD)/5_5_hold_shift.odb $(call top_open,$(TOP_BUILD)/5_5_hold_func.odb,shift) $(TOP_SCRIPTS)/eco_hold.tcl,5_5_hold_shift)
+	@$(call top_run,env TOP_SPEF=$(TOP_BUILD)/5_4_eco2.spef TOP_OUT_DB=$(TOP_BUILD)/5_5_hold_place.odb $(call top_open,$(TOP_BUILD)/5_5_hold_shift.odb,capture) $(TOP_SCRIPTS)/eco_hold.tcl,5_5_hold_capture)
+	@grep -ahE '^(eco_hold|hold):|^worst slack' $(TOP_BUILD)/logs/5_5_hold_func.log $(TOP_BUILD)/logs/5_5_hold_shift.log $(TOP_BUILD)/logs/5_5_hold_capture.log
+	@# A route that stops at a pin without access (DRT-1231) runs again with that pin's net unrouted too
+	@no_access=; for attempt in 1 2 3; do \
+	  if env TOP_ECO_STAGE=5_5_hold TOP_ECO_NO_ACCESS="$$no_access" $(TOP_OPENROAD) $(TOP_SCRIPTS)/eco2_route.tcl > $(TOP_BUILD)/logs/5_5_hold_route.log 2>&1; then break; fi; \
+	  pins=$$(grep -aoE 'DRT-1231\] Pin [^ ]+' $(TOP_BUILD)/logs/5_5_hold_route.log | awk '{print $$3}' | sort -u); \
+	  if [ -z "$$pins" ] || [ $$attempt = 3 ]; then tail -30 $(TOP_BUILD)/logs/5_5_hold_route.log; exit 1; fi; \
+	  echo "eco_route: attempt $$attempt stopped at pins without access:" $$pins; \
+	  no_access="$$no_access $$pins"; \
+	done
+	@grep -ahE '^eco_route:' $(TOP_BUILD)/logs/5_5_hold_route.log
+	@$(call top_run,env OPEN_DB=$@ TOP_SPEF=$(TOP_BUILD)/5_5_hold.spef $(TOP_OPENROAD) $(TOP_SCRIPTS)/extract.tcl,5_5_hold_extract_after)
+	@for mode in $(TOP_MODES); do $(call top_run,env TOP_SPEF=$(TOP_BUILD)/5_5_hold.spef $(call top_open,$@,$$mode) $(TOP_SCRIPTS)/hold_judge.tcl,5_5_hold_judge_$$mode); done
+	@grep -ahE '^hold_judge:' $(TOP_BUILD)/logs/5_5_hold_judge_*.log
+top-hold: $(TOP_BUILD)/5_5_hold.odb
+
 # 6 fill, hand-off files, GDS with the tiles' layouts, picture
-$(TOP_BUILD)/6_final.stamp: $(TOP_BUILD)/5_4_eco2.odb $(TOP_SCRIPTS)/final.tcl $(TOP_SCRIPTS)/gds.py top-force
+$(TOP_BUILD)/6_final.stamp: $(TOP_BUILD)/5_5_hold.odb $(TOP_SCRIPTS)/final.tcl $(TOP_SCRIPTS)/gds.py top-force
 	@$(STAMP) $@ $(filter-out top-force,$^) build/mce_tile/6_final.gds
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_final.stamp $(TOP_TYPICAL_LIBS)
 	@$(call top_run,$(TOP_OPENROAD) $(TOP_SCRIPTS)/final.tcl,6_final)

@@ -199,20 +199,14 @@ read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Read the tile's insertion delay from its slow view: the mean of its earliest and latest register
-proc view_insertion {file} {
-  set text [read [set channel [open $file]]]
-  close $channel
-  set values {}
-  foreach kind {min_clock_tree_path max_clock_tree_path} {
-    if {![regexp "timing_type : $kind;\\s*cell_rise\\(scalar\\) .\\s*values\\(\"(\[0-9.\]+)\"\\)" $text -> value]} {
-      error "no $kind in $file"
-    }
-    lappend values $value
-  }
-  return [expr {([lindex $values 0] + [lindex $values 1]) / 2}]
+# Read the clock arrival at the tile's port registers, measured on the tile's extracted wires. The view's
+# midpoint of its earliest and latest register (177.4 ps) sat 6.5 ps before it, and only port registers meet the
+# top's.
+set insertion_file [open $::env(TOP_TILE_INSERTION)]
+if {![regexp -line {^mean ([0-9.]+)$} [read $insertion_file] -> insertion]} {
+  error "cts: no mean in $::env(TOP_TILE_INSERTION)"
 }
-set insertion [view_insertion $::env(TOP_TILE_SLOW_LIB)]
+close $insertion_file
 set registers [all_registers -clock clk_core -edge_triggered -clock_pins]
 set tile_clock_pins [get_pins u_tile_*/clk]
 
@@ -251,59 +245,71 @@ proc leaf_of {name} {
   return [expr {$leaf eq "NULL" ? [$block findInst clk_core_${name}_leaf] : $leaf}]
 }
 
-# Delay any tile's clock pin that leads the latest one, by buffers behind its leaf. A pad adds about 18 ps, so
-# only a pin that leads by more than two thirds of that is padded; at 8 ps the rounds padded the same pins back and
-# forth, and the last round left tile 0 18 ps behind the others (run G).
-set pad_master [$db findMaster BUFx2_ASAP7_75t_L]
-set pad_tolerance 12
-for {set round 0} {$round < 8} {incr round} {
-  estimate_parasitics -placement
-  set latest [tcl::mathfunc::max {*}[lmap pin $tile_clock_pins {get_property $pin arrival_max_rise}]]
-  set padded 0
-  foreach pin $tile_clock_pins {
-    if {[get_property $pin arrival_max_rise] >= $latest - $pad_tolerance} {
-      continue
+# Find the top's registers beside each tile: those that drive its inputs and those that capture its outputs
+proc clock_pins_of {cells} {
+  global register_set
+  set pins {}
+  foreach cell $cells {
+    set name [get_full_name $cell]/CLK
+    if {[dict exists $register_set $name]} {
+      lappend pins $name
     }
-    set name [get_full_name [get_cells -of_objects $pin]]
-    pad_pin [[leaf_of $name] findITerm A] clk_${name}_pad_$round $pad_master
-    incr padded
   }
-  if {$padded == 0} {
-    break
-  }
-  puts "cts: round $round, $padded tile clock branches padded by a buffer"
+  return [lsort -unique $pins]
+}
+set register_set {}
+foreach pin $registers {
+  dict set register_set [get_full_name $pin] 1
+}
+set beside {}
+foreach pin $tile_pins {
+  set name [[$pin getInst] getName]
+  set drivers [get_fanin -to [get_pins "$name/in_* $name/out_grant"] -flat -startpoints_only -only_cells]
+  set captures [get_fanout -from [get_pins "$name/out_* $name/in_credit $name/stat_malformed"] -flat \
+    -endpoints_only -only_cells]
+  dict set beside $name [get_pins [clock_pins_of [concat $drivers $captures]]]
+  puts "cts: $name has [llength [dict get $beside $name]] top registers beside it"
 }
 
-# Delay the registers' tree at its root, or every tile's branch behind its mux, a buffer at a time, until the
-# tiles' clock pins lead the registers by the tile's insertion delay. Behind the mux, the delay serves the
-# test clocks too.
+# Set each tile's clock pin ahead of the mean of the top registers beside it by the tile's port-register
+# arrival: a tile that is early gets a buffer behind its leaf, and when a tile is late the registers' tree is
+# delayed at its root. Behind the mux, the delay serves the test clocks too. A step adds about 18 ps, so each
+# tile is held within 10 ps; the tile boundary's budget is 20 ps between the two sides' registers.
+set pad_master [$db findMaster BUFx2_ASAP7_75t_L]
 set delay_master [$db findMaster BUFx4f_ASAP7_75t_L]
 set port_net [[$block findBTerm clk_core] getNet]
 set port_point [port_location clk_core]
-set steps 0
-while {1} {
+set tolerance 10
+for {set step 0} {$step < 40} {incr step} {
   estimate_parasitics -placement
-  set registers_arrival [mean_arrival $registers]
-  set tiles_arrival [mean_arrival $tile_clock_pins]
-  set lead [expr {$registers_arrival - $tiles_arrival}]
-  puts [format "cts: registers at %.1f ps, tile clock pins at %.1f ps, lead %.1f ps against %.1f ps" \
-    $registers_arrival $tiles_arrival $lead $insertion]
-  if {abs($lead - $insertion) <= 8 || $steps >= 40} {
-    break
+  set early {}
+  set late 0
+  foreach pin $tile_pins {
+    set name [[$pin getInst] getName]
+    set arrival [get_property [get_pins $name/clk] arrival_max_rise]
+    set gap [expr {[mean_arrival [dict get $beside $name]] - $insertion - $arrival}]
+    puts [format "cts: step %d, %s clock pin %.1f ps ahead of its wanted arrival" $step $name $gap]
+    if {$gap > $tolerance} {
+      lappend early $name
+    } elseif {$gap < -$tolerance} {
+      incr late
+    }
   }
-  if {$lead < $insertion} {
+  if {$late > 0} {
     foreach load [$port_net getITerms] {
       if {![string match *_tiles_root [[$load getInst] getName]]} {
-        pad_pin $load clk_core_registers_delay_$steps $delay_master $port_point
+        pad_pin $load clk_core_registers_delay_$step $delay_master $port_point
       }
     }
-  } else {
-    foreach pin $tile_pins {
-      set name [[$pin getInst] getName]
-      pad_pin [[leaf_of $name] findITerm A] clk_${name}_delay_$steps $delay_master
+    puts "cts: step $step, $late tiles late, the registers' tree delayed at its root"
+  } elseif {[llength $early] > 0} {
+    foreach name $early {
+      pad_pin [[leaf_of $name] findITerm A] clk_${name}_pad_$step $pad_master
     }
+    puts "cts: step $step, [llength $early] tile clock branches padded by a buffer"
+  } else {
+    break
   }
-  incr steps
 }
 
 # Delay the register clock's tree at its port until its registers arrive with the core clock's. The two are

@@ -111,13 +111,43 @@ for info in sorted(chain_info, key=lambda info: needs_scan_only[info["chain"]]):
     capacity[info["chain"]] += 1
     spare -= 1
 
-# Give each flop to the nearest chain with room, nearest pairs first
+# Reserve the clk_core flops nearest each chain's scan ports for its ends, nearest pairs first. Chosen among the
+# chain's own flops, which sit beside its tile, chain 24 ended in the north band, 300 um from its port at the
+# south edge, and scan_out[24] missed setup by 20.2 ps (run K).
+ends = []
+for info in chain_info:
+    for side in ("port_in", "port_out"):
+        ends.append((info["chain"], side))
+# Each end takes its nearest free flop in turn, so that every end's first pick stands close to its port
+candidates = {end: sorted((distance(location[flops[position].getName()], chain_info[end[0]][end[1]]), position)
+                          for position in range(len(flops)) if flops[position].getName() in core_flops)
+              for end in ends}
+end_members = {end: [] for end in ends}
+taken = set()
+for _ in range(port_end):
+    for end in ends:
+        while candidates[end] and candidates[end][0][1] in taken:
+            candidates[end].pop(0)
+        if candidates[end]:
+            position = candidates[end].pop(0)[1]
+            taken.add(position)
+            end_members[end].append(flops[position])
+short = [end for end, members in end_members.items() if len(members) < port_end]
+if short:
+    raise SystemExit(f"scan_stitch: {len(short)} chain ends found fewer than {port_end} clk_core flops")
+nearest = max(min(distance(location[flop.getName()], chain_info[chain][side]) for flop in members)
+              for (chain, side), members in end_members.items())
+farthest = max(distance(location[flop.getName()], chain_info[chain][side])
+               for (chain, side), members in end_members.items() for flop in members)
+print(f"scan_stitch: {port_end} clk_core flops at each chain end, the nearest at most {nearest:.1f} um "
+      f"and the farthest {farthest:.1f} um from its port")
+
+# Give each other flop to the nearest chain with room, nearest pairs first
 anchors = [((info["tile_in_point"][0] + info["tile_out_point"][0]) / 2,
             (info["tile_in_point"][1] + info["tile_out_point"][1]) / 2) for info in chain_info]
 pairs = sorted((distance(location[flop.getName()], anchor), position, chain)
                for position, flop in enumerate(flops) for chain, anchor in enumerate(anchors))
-members = [[] for _ in range(chains)]
-taken = set()
+members = [end_members[(chain, "port_in")] + end_members[(chain, "port_out")] for chain in range(chains)]
 for _, position, chain in pairs:
     if position in taken or len(members[chain]) >= capacity[chain]:
         continue
@@ -159,25 +189,21 @@ for info in chain_info:
     chain = info["chain"]
     group = info["group"]
 
-    # Split the chain's flops: the half nearer scan_in forms the head, the rest the tail
-    ranked = sorted(members[chain], key=lambda flop: distance(location[flop.getName()], info["port_in"])
+    # Split the chain's other flops: the half nearer scan_in joins the head, the rest the tail
+    near_in = end_members[(chain, "port_in")]
+    near_out = end_members[(chain, "port_out")]
+    ranked = sorted([flop for flop in members[chain] if flop not in near_in and flop not in near_out],
+                    key=lambda flop: distance(location[flop.getName()], info["port_in"])
                     - distance(location[flop.getName()], info["port_out"]))
-    half = (len(ranked) + 1) // 2
+    half = (len(ranked) + len(near_out) - len(near_in) + 1) // 2
 
-    # Start the head on the flops nearest scan_in, and end the tail on those nearest scan_out, each group walked
-    # from its port; the rest of each segment is walked from the tile's pin. A walk from the tile's pin alone
-    # ended up to 150 um from the port, and the output missed setup by 212 ps (run G).
-    # Only clk_core flops stand at the ports, since the scan ports are timed on clk_core in every mode and a
-    # clk_reg flop there made a crossing that no bound of one period can hold (run H, from scan_in[4]).
-    head_members = ranked[:half]
-    near_in = sorted([flop for flop in head_members if flop.getName() in core_flops],
-                     key=lambda flop: distance(location[flop.getName()], info["port_in"]))[:port_end]
+    # Start the head on the flops reserved at scan_in and end the tail on those at scan_out, each group walked
+    # from its port; the rest of each segment is walked from the tile's pin. Only clk_core flops stand at the
+    # ports, since the scan ports are timed on clk_core in every mode and a clk_reg flop there made a crossing
+    # that no bound of one period can hold (run H, from scan_in[4]).
     head = nearest_walk(info["port_in"], near_in)
-    head += list(reversed(nearest_walk(info["tile_in_point"], [flop for flop in head_members if flop not in near_in])))
-    tail_members = ranked[half:]
-    near_out = sorted([flop for flop in tail_members if flop.getName() in core_flops],
-                      key=lambda flop: distance(location[flop.getName()], info["port_out"]))[:port_end]
-    tail = nearest_walk(info["tile_out_point"], [flop for flop in tail_members if flop not in near_out])
+    head += list(reversed(nearest_walk(info["tile_in_point"], ranked[:half])))
+    tail = nearest_walk(info["tile_out_point"], ranked[half:])
     tail += list(reversed(nearest_walk(info["port_out"], near_out)))
 
     # Step the cells added here off the tile's pin edge into the spine
