@@ -24,6 +24,8 @@ top pass 3, run H    global route   -212.9   -14,021.6  -33.1    37 (30 rounds) 
 top pass 3, run I    routed, GDS    -29.8    -63.6      -7.0     40 (30 rounds)  0         5,717.4    top_pass3/
 top pass 3, run J    routed, GDS    -45.6    -104.8     -124.5   40 (30 rounds)  0         5,799.1    top_pass3/
 top pass 3, run K    routed, GDS    -31.6    -72.2      -0.6     40 (30 rounds)  0         5,811.5    top_pass3/
+top pass 4, run L    placed         0.0      0          +14.0 *  309             -         -          top_pass4/
+top pass 4, run L    global route   -288.6   -1,009.0   -9.1     26 (30 rounds)  -         6,184.6    top_pass4/
 ==================== ============== ======== ========== ======== =============== ========= ========== ==============
 
 \* with ideal clocks, before the clock tree. The tile's pass 1 figures are sign-off's, on the routed and extracted

@@ -8,12 +8,12 @@ The picture is the routed top of run K (runs/top_pass3): two columns of four til
 
 ## Status
 
-The tile is signed off (SIGNOFF PASS in both variants); the top is not (SIGNOFF OPEN in both variants). The RTL is frozen at commit `ed8f4ab` (see RTL freeze below).
+The tile is signed off (SIGNOFF PASS in both variants); the top is not (SIGNOFF OPEN in both variants on run K). The RTL is frozen at commit `36fa845` (see RTL freeze below), which changed the top's flow control between E6 and E7 after run K. The top's sign-off figures below are run K's, on the RTL before that change; the top is being rebuilt on the new RTL (top pass 4, run L, recorded in runs/top_pass4 as far as it has gone), and the tile has not changed.
 
 - Tile: routed to GDS with its ECO stage (tile pass 2, run C). Both sign-off variants, func and shift, end SIGNOFF PASS (27 checks passed each, `build/signoff/mce_tile-func` and `mce_tile-shift`).
 - Top: routed to GDS from its grid on the final tile views, with two ECO rounds on the extracted wires (top pass 3, run K, 0 router markers). The whole sign-off runs of both variants (`build/signoff/mce_top-func` and `mce_top-shift`) end SIGNOFF OPEN with 28 checks passed each: every check passes but slack, clocks and electrical, whose misses stand in `signoff/pending`: setup at SS -31.6 ps (5 endpoints from `qm0_ready`) and -20.2 ps at `scan_out[24]`, hold at FF -0.6 ps (2 endpoints), port-register skew 46.7 ps against 44.4 ps (3 of 2,275 registers), and 12 pins over the slew limit at SS. DRC, LVS, equiv, rtl, gatesim, mutants, faults, power and IR drop pass (IR 1.57% VDD and 1.78% VSS functional, 0.68% and 0.66% shift, against 1.8%). The project's own checks pass on run K but two: flat timing and the top's clock-tree spread (20 ps), both listed in `signoff/pending`.
 
-The figures below come from the runs named in the last column, recorded in runs/. The tile's were made on the RTL of commit `b7dc2bc` (the tile RTL has not changed since) and the tile flow of commit `2bbd51c`; the top's on the RTL of commit `ed8f4ab` and the top flow of commit `39aa79e` (run K; rows marked run I come from the flow of commit `3bb7fe1`, run G from `d86b489`); bench, coverage and mutant figures on the testbench and RTL of commit `ed8f4ab`.
+The figures below come from the runs named in the last column, recorded in runs/. The tile's were made on the RTL of commit `b7dc2bc` (the tile RTL has not changed since) and the tile flow of commit `2bbd51c`; the top's on the RTL of commit `ed8f4ab` and the top flow of commit `39aa79e` (run K; rows marked run I come from the flow of commit `3bb7fe1`, run G from `d86b489`); bench, coverage and mutant figures on the testbench of commit `5e4259b` and the RTL of commit `36fa845` (top: 19 of 19 bench items, coverage 100% of 366 lines and 165 branches, mutants 29 of 30 and 19 of 20, with `signoff run signoff/mce_top.toml -D 'tile_model=rtl/tile/*.sv' --only lock,design,bench,coverage,mutants`).
 
 | Target (the specification's) | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -54,14 +54,15 @@ Open items stand in `signoff/pending` with their reasons.
 
 ## RTL freeze
 
-The RTL is frozen at commit `ed8f4ab`, whose change (the register port's wait after a register reset, design review R20) was called for by the failing run `+test=random +seed=3 +mode=capture +register_resets`. After freeze an RTL change needs a reason from a report, a review or a failing test.
+The RTL is frozen at commit `36fa845`. Its change was called for by the setup report of the first routed top (top pass 3, run K): `qm0_ready` arrives 445 ps into the cycle and reached `g_row[0]`'s grant register through the link output's skid logic, about 230 um down the spine, for -31.6 ps at SS. `qm*_ready` now reaches only the link output's registers in the north band, and each merge holds a second entry (Specification, Flow control between E6 and E7; Design review, R21 to R23). The freeze before it was commit `ed8f4ab` (the register port's wait after a register reset, design review R20). After freeze an RTL change needs a reason from a report, a review or a failing test.
 
 | Level | Figure | Value | Run |
 | --- | --- | --- | --- |
 | Tile | routed cell area (sign-off, without fill) | 2,609.8 um2 | tile pass 2, run C |
 | Tile | core from 54% and 1:1.1 | 66.366 x 73.170 um (4,856 um2, 54.2% with taps) | tile pass 2, run C |
 | Tile | die | 67.446 x 74.250 um | tile pass 1 and 2 |
-| Top | die | 189.648 x 333.720 um | top pass 2, run G |
+| Top | synthesized cells and flops | 26,448 cells, 7,175 flops, 3,903 um2 | top pass 4 |
+| Top | die | 189.648 x 332.640 um, 1.08 um lower than run G's 333.720 um: the bands are sized from the mean cell area per register, which the spare entries lowered | top pass 4, run L |
 
 ## Required tools
 
