@@ -7,6 +7,7 @@ SIGNOFF_JOBS ?= 6
 include flow/tile.mk
 include flow/top.mk
 include checks/checks.mk
+include flow/handoff.mk
 
 .PHONY: help ci ci-model ci-signoff-tile ci-signoff-top ci-flow ci-early-tile ci-early-top signoff signoff-tile \
   signoff-top signoff-checks

@@ -9,9 +9,10 @@ CHECK_TILE_NETLIST ?= build/mce_tile/1_synth.v
 CHECK_TOP_NETLIST ?= build/mce_top/1_synth.v
 CHECK_TILE_RUN ?= build/signoff/mce_tile-func
 CHECK_TOP_RUN ?= build/signoff/mce_top-func
+CHECK_HANDOFF ?= build/handoff
 
 .PHONY: check-floorplan-tile check-floorplan-top check-vt check-reset-sim check-scan-tile check-scan-top \
-  check-capture-tile check-capture-top check-clock check-flat check-selftest
+  check-capture-tile check-capture-top check-clock check-flat check-views check-selftest
 
 # Floorplan and scan targets on the tile's global placement, where the chains are not stitched yet
 check-floorplan-tile: build/mce_tile/3_gpl.odb
@@ -52,6 +53,11 @@ check-clock:
 check-flat:
 	python3 checks/flat_timing.py --tile-run $(CHECK_TILE_RUN) --top-run $(CHECK_TOP_RUN) --threads $(or $(CHECK_THREADS),2) \
 	  $(if $(CHECK_OUT),--out $(CHECK_OUT)/flat_timing)
+
+# The hand-off timing views against flat timing and the top's own timing, from the views that make handoff writes
+check-views:
+	python3 checks/view_accuracy.py --tile $(CHECK_HANDOFF)/mce_tile --top $(CHECK_HANDOFF)/mce_top \
+	  --threads $(or $(CHECK_THREADS),2) $(if $(CHECK_OUT),--out $(CHECK_OUT)/view_accuracy)
 
 check-selftest:
 	python3 checks/selftest.py

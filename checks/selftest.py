@@ -5,6 +5,7 @@ import os
 import re
 import subprocess
 import sys
+from pathlib import Path
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from common import BUILD, ROOT, Check
@@ -17,14 +18,18 @@ parser.add_argument("--tile-database", default="build/mce_tile/3_place.odb",
                     help="the tile's placed database, before its clock tree (floorplan and clock cases)")
 parser.add_argument("--top-database", default="build/mce_top/3_1_gpl.odb",
                     help="the top's globally placed database (top floorplan case)")
+parser.add_argument("--only", nargs="+", help="run these cases alone")
+parser.add_argument("--out", help="work folder (default build/checks/selftest)")
 args = parser.parse_args()
 
-work = BUILD / "selftest"
+work = Path(args.out).resolve() if args.out else BUILD / "selftest"
 work.mkdir(parents=True, exist_ok=True)
 planted = work / "floorplan_bad.odb"
 planted_top = work / "top_bad.odb"
 flat = CASES / "flat_bad"
 unannotated = CASES / "flat_unannotated"
+views = {fault: work / f"views_{fault}" for fault in ("tile", "top")}
+view_constraints = f"{CASES}/view_accuracy/mce_top_{{mode}}.sdc"
 
 # Each case: name, commands (the last one is the check), rows that must fail, rows that must pass
 cases = [
@@ -64,9 +69,30 @@ cases = [
                                  "--modes", "func", "--out", work / "flat_unannotated"]],
      [r"func SS warnings while reading parasitics", r"func SS drivers without parasitics on a net with a load",
       r"func SS partly annotated drivers"], [r"func SS worst setup slack"]),
+    ("view_accuracy_tile", [["python3", CASES / "plant_view_faults.py", "tile", views["tile"]],
+                            ["python3", "checks/view_accuracy.py", "--tile", views["tile"] / "tile", "--top",
+                             views["tile"] / "top", "--constraints", view_constraints, "--modes", "func",
+                             "--out", work / "view_accuracy_tile"]],
+     [r"func SS tile view setup error", r"func FF tile view setup error",
+      r"func SS tile view setup tile pins untimed by the view", r"func FF tile view hold tile pins untimed by the view"],
+     [r"func SS top view setup error", r"func FF top view hold error",
+      r"func SS top view setup top ports untimed by the view"]),
+    ("view_accuracy_top", [["python3", CASES / "plant_view_faults.py", "top", views["top"]],
+                           ["python3", "checks/view_accuracy.py", "--tile", views["top"] / "tile", "--top",
+                            views["top"] / "top", "--constraints", view_constraints, "--modes", "func",
+                            "--out", work / "view_accuracy_top"]],
+     [r"func SS top view setup error", r"func FF top view setup error",
+      r"func SS top view hold top ports untimed by the view"],
+     [r"func SS tile view hold error", r"func FF tile view hold error",
+      r"func SS tile view setup tile pins untimed by the view"]),
 ]
 
 check = Check("selftest")
+if args.only:
+    unknown = set(args.only) - {case[0] for case in cases}
+    if unknown:
+        check.cannot_run(f"no case {', '.join(sorted(unknown))}")
+    cases = [case for case in cases if case[0] in args.only]
 for name, commands, must_fail, must_pass in cases:
     check.say(f"{name}: running {len(commands)} command(s)")
     log = work / f"{name}.log"

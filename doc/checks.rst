@@ -30,6 +30,8 @@ check-capture-top    ``checks/scan_capture.py``       ``CHECK_TOP_DB`` with ``CH
 check-clock          ``checks/clock_tree.py``         ``CHECK_TILE_DB``, and both sign-off outputs
 check-flat           ``checks/flat_timing.py``        ``CHECK_TILE_RUN`` and ``CHECK_TOP_RUN``
                                                       (``build/signoff/mce_tile-func``, ``mce_top-func``)
+check-views          ``checks/view_accuracy.py``      ``CHECK_HANDOFF`` (``build/handoff``), the views that
+                                                      ``make handoff`` writes
 check-selftest       ``checks/selftest.py``           the bad inputs in ``tests/cases/checks/``
 ==================== ================================ ===================================================
 
@@ -216,6 +218,53 @@ drivers and any warning while the SPEFs are read. The clock tree's dummy loads a
 a SPEF cannot annotate them, and they are counted but not judged. Until the routed databases and their sign-off
 outputs exist it fails with "no final netlist".
 
+Timing views
+------------
+
+``view_accuracy.py`` states how far the hand-off timing views err. It reads the views that ``make handoff``
+writes: the top's netlist with the tile's module, the top's SPEF, whose ``*DEFINE`` lines name the tile SPEF that
+each tile instance takes, the tile's SPEF, and both levels' Liberty. In each mode, at the slow (SS) and the fast
+(FF) corner, it times the top three ways in ``sta``:
+
+============ ======================================================================================
+Session      Contents
+============ ======================================================================================
+flat         the top with every tile's netlist and parasitics (``read_spef -path`` for each tile)
+block        the top with the tiles by their Liberty of that mode and corner
+model        the top's own Liberty, placed in a wrapper whose ports carry the top's port names
+============ ======================================================================================
+
+For every tile pin but the clock, the worst setup and hold slack of the paths through it in the block session
+is compared with that in the flat session. For every top port that is wired, the slack of the paths from or to it
+in the model session is compared with that in the block session. A difference is the view's slack less the
+reference slack, so a positive difference means that the view is optimistic. The slacks come from the timer's
+path search, one search for each pin and port, because the slack kept on a timing node read up to 52 ps away from
+the paths through it. A flat session takes about 25 minutes at 4 threads, so the whole check takes about three
+hours. ``--jobs`` runs several sessions at a time, each with ``--threads``.
+
+============================================= ================================================================
+Item                                          Limit
+============================================= ================================================================
+error of each view, mode, corner and check    optimistic by at most 10 ps, the hold slack that a tile keeps for
+                                              flat timing (Specification, Timing budgets). Pessimism is
+                                              reported, not judged
+pins or ports untimed by the view             none that the reference times
+warnings while reading parasitics             none
+============================================= ================================================================
+
+For each mode the script also reports the largest difference of each view, either way, with the check, corner
+and pin. Port budgets count from the ideal clock edge in all three sessions, so that they read the same budgets,
+and these slacks are not sign-off's. Every session reads the committed SDC of the mode, with ``set_driving_cell``
+on every input.
+
+The views are written with ideal input and clock transitions, since the constraints for them have no driving
+cells. Their setup and hold checks at inputs are single values, and their clock-to-output arcs take the latest
+path, also for hold. The self-test case shows both kinds of error: with a D pin at 54.5 ps of slew, the good
+tile view reads 20.3 ps optimistic in setup at SS, and a driven clock port made the good views of both levels
+read 13 to 17 ps optimistic.
+
+It has not run on the design, because the top's final database does not exist yet.
+
 Self-test
 ---------
 
@@ -250,6 +299,13 @@ clock_tree   the flat timing case, whose tile registers sit behind     arrival a
 flat_timing  two small netlists with a 20 ps clock                     worst setup slack at both corners
 flat_timing  the same netlists with one loaded net left out of each    warnings, loaded nets without
              level's SPEF and a net that the netlist lacks             parasitics, partly annotated drivers
+views        the flat timing case with its views written by            tile view setup error at both
+             ``plant_view_faults.py tile``: the tile's ``out_valid``   corners, tile pins untimed by the
+             60 ps early and its ``in_valid`` without arcs             view (the top view must pass)
+views        the same with ``plant_view_faults.py top``: the top's     top view setup error at both
+             ``qm0_valid`` 60 ps early, ``pl0_valid`` without arcs     corners, top ports untimed by the
+                                                                       view (the tile's hold rows and
+                                                                       untimed pins must pass)
 ============ ========================================================= ===================================
 
 The tile's floorplan and clock cases read its placed database (``build/mce_tile/3_place.odb``), and the top's
