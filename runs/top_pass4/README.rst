@@ -71,6 +71,27 @@ after repair              setup 0.0 ps, hold +11.6 ps (placement wires); hold bu
 global route              overflow 26 after 30 rounds; setup -288.6 ps (TNS -1,009.0 ps), hold -9.1 ps on
                           global-route wires, unrepaired; 101 slew pins, worst 1,040.5 ps
                           (``mce_top_run_l_grt_congestion.png``)
+detailed route            0 router markers (about 35 minutes, 8 threads)
+ECO on extracted wires    before: setup -233.1 ps (TNS -1,113.8 ps), hold -0.9 ps; after repair_timing 0.0 ps
+                          and +10.0 ps (new nets on global-route wires); 2 clock repeaters on long leaf wires;
+                          118 delay cells (0.11%); 1,208 nets routed again, 0 router markers (one retry after a
+                          pin without access). Nine link-output control registers (``link_valid``, ``skid_valid``,
+                          ``sent`` of rows 0, 2 and 3) reported 33 to 42 ps behind the port registers' mean
+                          (507.2 ps)
+second ECO round          before: setup -83.1 ps (TNS -271.3 ps), hold -9.9 ps on the first round's extracted
+                          wires. The worst path starts at ``g_row[1]``'s ``east_grant``, whose clock leaf
+                          (``clkbuf_leaf_25_clk_core_regs``) arrives 111.5 ps after its parent over a long wire,
+                          565.6 ps against the registers' mean of about 500 ps. 43 slow wires split, 8 drivers
+                          upsized; after repair_timing 0.0 ps and +15.0 ps, 897 delay cells (0.83%); 2,214 nets
+                          routed again
+hold ECO (5_5_hold)       on the second round's extracted wires at FF: func hold -3.0 ps, 3 delay cells, +5.8 ps;
+                          shift +14.1 ps, none; capture -17.7 ps, 5 delay cells, +5.1 ps (the capture fix lengthens
+                          the ``rst_core_n`` input's chain). Routed again with 0 router markers, extracted again
+                          and timed per mode: hold +5.8 ps func, +14.2 ps shift, +5.1 ps capture at FF, as the
+                          stage had estimated for its own buffers. Setup at SS reads -58.2 ps in func on these
+                          wires; the stage repairs no setup
+final                     42,747 cells with taps, 6,291.2 um2; GDS merged with the tile
+                          (``mce_top_run_l_routed.png``)
 ========================= ====================================================================================
 
 The worst path at global route runs from ``g_row[3]``'s ``skid_valid`` in the north band through a ``NOR2x1``
@@ -78,3 +99,30 @@ The worst path at global route runs from ``g_row[3]``'s ``skid_valid`` in the no
 gate's clock pin sits 239 ps ahead of the launching register's, so the enable has about 650 ps of the cycle. The
 ``merge_valid`` and ``skid_valid`` nets of row 3 read 702.8 ps and 686.5 ps of slew. Both are left to the ECO on
 the extracted wires.
+
+Registers beside the tiles
+--------------------------
+
+The clock tree's placement estimate of run L (``4_cts.odb``, SS, func) was read for the top registers that drive
+or capture each tile's pins (about 1,094 per tile). Their bulk arrives within a few ps of the tile's port
+registers (each tile's pin plus 183.9 ps), but each set has a tail of late ungated control registers:
+
+======= ====================== ========================= ==================================================
+Tiles   top registers (ps),    tile port registers (ps)  latest
+        the second tile's end
+======= ====================== ========================= ==================================================
+0 and 4 477.9 to 517.5; 511.2 484.6 and 483.0, +/- 5    ``u_ingress.tile_select_link_*[0]``, credit counter
+1 and 5 480.5 to 573.9         482.9 and 482.0, +/- 5    ``g_row[1]``'s ``merge_valid``, ``spare_valid``,
+                                                         ``last_east``
+2 and 6 473.9 to 514.2; 511.2 468.2 and 482.2, +/- 5    ``g_row[2]``'s ``last_east``, ``u_ingress.tile_valid``
+3 and 7 478.2 to 529.1         476.4 and 481.9, +/- 5    ``g_row[3]``'s grants and ``last_east``
+======= ====================== ========================= ==================================================
+
+The ungated registers hang on the tree that the builder made for them alone (``clk_core_regs``), whose few
+sinks are spread over the die. Its leaves sit on long wires from their parents: ``clkbuf_leaf_25`` beside row 1
+arrives 104.2 ps after its parent at placement and 111.5 ps once routed. A trial on ``4_cts.odb`` (not in the
+flow) moved the clock pin of each register beside a tile that arrived over 8 ps late onto the nearby clock
+buffer (within 40 um, at most 4 added loads) whose output arrival came nearest the mean: 262 of 2,764 pins moved,
+the range went from up to 573.9 ps to 470.2 to 507.7 ps, and 217 still arrived more than 10 ps after the mean of
+483.5 ps, because the added loads slowed the buffers' other sinks. Closing the 20 ps spread needs the tree of the
+ungated registers built with the rest, or its leaves driven without long wires.
