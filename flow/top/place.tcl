@@ -84,8 +84,8 @@ repair_design -slew_margin 20 -cap_margin 20
 build_scan_enable_tree place
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
-# Legalize with room to bring repair buffers off the tiles: the default reach of 500 sites (27 um) left one on a
-# tile 33 um from the spine
+# Legalize with a wider reach than the default 500 sites (27 um), which left one repair buffer without a legal
+# site (top pass 4)
 detailed_placement -max_displacement {80 30}
 estimate_parasitics -placement
 puts "place: after repair_design"
