@@ -26,6 +26,7 @@ top pass 3, run J    routed, GDS    -45.6    -104.8     -124.5   40 (30 rounds) 
 top pass 3, run K    routed, GDS    -31.6    -72.2      -0.6     40 (30 rounds)  0         5,811.5    top_pass3/
 top pass 4, run L    placed         0.0      0          +14.0 *  309             -         -          top_pass4/
 top pass 4, run L    global route   -288.6   -1,009.0   -9.1     26 (30 rounds)  -         6,184.6    top_pass4/
+top pass 4, run L    routed, GDS    -58.2    -166.4     +5.1     26 (30 rounds)  0         6,194.2    top_pass4/
 ==================== ============== ======== ========== ======== =============== ========= ========== ==============
 
 \* with ideal clocks, before the clock tree. The tile's pass 1 figures are sign-off's, on the routed and extracted

@@ -107,16 +107,14 @@ The clock tree's placement estimate of run L (``4_cts.odb``, SS, func) was read 
 or capture each tile's pins (about 1,094 per tile). Their bulk arrives within a few ps of the tile's port
 registers (each tile's pin plus 183.9 ps), but each set has a tail of late ungated control registers:
 
-======= ====================== ========================= ==================================================
-Tiles   top registers (ps),    tile port registers (ps)  latest
-        the second tile's end
-======= ====================== ========================= ==================================================
-0 and 4 477.9 to 517.5; 511.2 484.6 and 483.0, +/- 5    ``u_ingress.tile_select_link_*[0]``, credit counter
-1 and 5 480.5 to 573.9         482.9 and 482.0, +/- 5    ``g_row[1]``'s ``merge_valid``, ``spare_valid``,
-                                                         ``last_east``
-2 and 6 473.9 to 514.2; 511.2 468.2 and 482.2, +/- 5    ``g_row[2]``'s ``last_east``, ``u_ingress.tile_valid``
-3 and 7 478.2 to 529.1         476.4 and 481.9, +/- 5    ``g_row[3]``'s grants and ``last_east``
-======= ====================== ========================= ==================================================
+======= ======================== ======================== ====================================================================
+Tiles   top registers (ps)       tile port registers (ps) latest
+======= ======================== ======================== ====================================================================
+0 and 4 477.9 to 517.5 and 511.2 484.6 and 483.0, +/- 5   ``u_ingress.tile_select_link_*[0]``, credit counter
+1 and 5 480.5 to 573.9           482.9 and 482.0, +/- 5   ``g_row[1]``'s ``merge_valid``, ``spare_valid``, ``last_east``
+2 and 6 473.9 to 514.2 and 511.2 468.2 and 482.2, +/- 5   ``g_row[2]``'s ``last_east``, ``u_ingress.tile_valid``
+3 and 7 478.2 to 529.1           476.4 and 481.9, +/- 5   ``g_row[3]``'s grants and ``last_east``
+======= ======================== ======================== ====================================================================
 
 The ungated registers hang on the tree that the builder made for them alone (``clk_core_regs``), whose few
 sinks are spread over the die. Its leaves sit on long wires from their parents: ``clkbuf_leaf_25`` beside row 1
@@ -126,3 +124,71 @@ buffer (within 40 um, at most 4 added loads) whose output arrival came nearest t
 the range went from up to 573.9 ps to 470.2 to 507.7 ps, and 217 still arrived more than 10 ps after the mean of
 483.5 ps, because the added loads slowed the buffers' other sinks. Closing the 20 ps spread needs the tree of the
 ungated registers built with the rest, or its leaves driven without long wires.
+
+Sign-off of run L
+-----------------
+
+``signoff run signoff/mce_top.toml -D variant=func|shift --record -j 7`` on the final database, after the tile's
+own runs (``signoff run signoff/mce_tile.toml -D variant=func|shift --record``, SIGNOFF PASS, 27 checks each).
+A first pair of top runs, started beside the tile's, could not read the tile's power report yet and was stopped;
+these figures come from the second pair.
+
+=============================== ======================================================================
+Check                           Result (func and shift variants)
+=============================== ======================================================================
+verdict                         SIGNOFF OPEN, 28 checks passed each; open: slack, clocks, electrical
+slack                           setup at SS -58.2 ps in func, 6 of 16,818 endpoints, all on row 0's bus
+                                from ``merge_copy`` to ``link_copy``: three spine repeaters, then two
+                                ``BUFx2`` and an ``INVx1`` (250 ps) from repair, with the capture clock
+                                56 ps ahead of the launch. Hold at FF met in every mode (+5.1 ps worst)
+clocks                          port-register skew 64.7 ps at SS against 44.4 ps (6 of 2,228 registers,
+                                worst ``g_row[3]``'s ``skid_valid`` at 534.6 ps against a mean of
+                                469.8 ps), 51.0 ps at TT
+electrical                      17 pins over 320 ps at SS (13 at TT, 10 at FF), worst the inputs of the
+                                second ECO round's wire splits ``eco2_wire_split_39`` (599.5 ps) and
+                                ``_5`` (571.4 ps), whose drivers are repair buffers left at their size
+power                           65.2 mW func, 35.1 mW shift (each tile at its own run's 4.105 and 1.965 mW)
+IR drop                         func 1.43% VDD (10.0 mV), 1.61% VSS (11.3 mV); shift 0.68% and 0.62%;
+                                limit 1.8%. Worst node at the spine's foot
+                                (``mce_top_run_l_ir_{func,shift}_{vdd,vss}.png``, drawn by
+                                ``flow/common/ir_map.py`` from sign-off's voltage files)
+passing                         lock, rebuilt, placement, size, grid, structure, design, macros,
+                                crossings, equiv, lvs, coverage, parasitics, corners, routing, power,
+                                rtl, ir, bench, exceptions, constrained, sdc, gatesim, drc, mutants,
+                                faults (4 of 4), levels, goals
+=============================== ======================================================================
+
+The functional drop fell from run K's 1.78% VSS to 1.61%, with the same grid on a die 1.08 um lower, so the grid
+was left as it is.
+
+Project checks on run L
+-----------------------
+
+================================ ===================================================================
+Check                            Result
+================================ ===================================================================
+``checks/floorplan.py`` top      pass: channels 2.17 um, 32 chains of 1,170 to 1,172 flops, 56
+                                 crossings all latched, chain ends at most 20.4 um from their ports
+``checks/vt_share.py``           pass: tile SLVT 16.2%, top 9.4%; hold buffers tile 3.29%, top 6.10%
+                                 with all modes together
+``checks/reset_sim.py``          pass at both levels on the final netlists
+``checks/scan_shift.py``         pass: tile 4 chains; top 32 chains, 37,475 flops, 2,360 shift cycles
+``checks/scan_capture.py``       pass at both levels (20 scan-only flops ahead of group 2 and 3 tiles)
+``checks/clock_tree.py`` top     miss: spread 29.6 to 73.1 ps at SS and 21.6 to 56.7 ps at FF against
+                                 20 ps (0 of 8 tiles); tile means within 12.3 ps of the top's
+``checks/flat_timing.py``        miss: setup at SS -58.2 ps func (0.0 ps shift and capture); hold at FF
+                                 +2.3 ps func, +14.2 ps shift, -6.4 ps capture; every loaded driver
+                                 annotated
+================================ ===================================================================
+
+Not run on run L: ``make handoff`` (top half) and ``checks/view_accuracy.py``.
+
+Next
+----
+
+- The ungated control registers beside the tiles need the tree built with the rest, or leaves without long
+  wires; that also sets the port-register skew (the nine link-output control registers) and the grant register
+  that starts the second ECO round's worst path.
+- The setup repair of the second ECO round read 0.0 ps on its own wire estimate and -58.2 ps on the extracted
+  wires; the hold ECO's method (repair on extracted wires, route, extract and time again) serves setup as well.
+- A slow wire's weak driver should be sized up with the split, since the splits' own inputs were the worst slew.

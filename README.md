@@ -2,18 +2,20 @@
 
 cambrai-MCE is the source-routed multicast header engine of one pipeline pair of a fabric switch. Two parser links deliver parsed 256-bit headers, eight hardened tiles (`mce_tile`) each turn a header into one copy for every port that its route names, with this hop's field removed, and four 272-bit queue-manager links carry the copies out. The top (`mce_top`) holds the tiles, the ingress steering, the copy merges with their port maps, a register port and the clock and reset logic. The target is ASAP7 at 1.125 GHz, with staggered-shift scan in four phase groups.
 
-![Routed top](runs/top_pass3/mce_top_run_k_routed.png)
+![Routed top](runs/top_pass4/mce_top_run_l_routed.png)
 
-The picture is the routed top of run K (runs/top_pass3): two columns of four tiles (beige) flank the spine, the ingress logic, allocator and register block sit at the spine's foot over the parser pins (blue), each row's copy merge sits on the spine beside its row, the link selects stand in a column beside each tile's input pins (grey), and the link output registers fill the north band (red).
+The picture is the routed top of run L (runs/top_pass4): two columns of four tiles (beige) flank the spine, the ingress logic, allocator and register block sit at the spine's foot over the parser pins (blue), each row's copy merge with its two entries sits on the spine beside its row, the link selects stand in a column beside each tile's input pins (grey), and the link output registers fill the north band (red).
 
 ## Status
 
-The tile is signed off (SIGNOFF PASS in both variants); the top is not (SIGNOFF OPEN in both variants on run K). The RTL is frozen at commit `36fa845` (see RTL freeze below), which changed the top's flow control between E6 and E7 after run K. The top's sign-off figures below are run K's, on the RTL before that change; the top is being rebuilt on the new RTL (top pass 4, run L, recorded in runs/top_pass4 as far as it has gone), and the tile has not changed.
+The tile is signed off (SIGNOFF PASS in both variants); the top is not (SIGNOFF OPEN in both variants on run L). The RTL is frozen at commit `36fa845` (see RTL freeze below), which changed the top's flow control between E6 and E7 after run K.
 
-- Tile: routed to GDS with its ECO stage (tile pass 2, run C). Both sign-off variants, func and shift, end SIGNOFF PASS (27 checks passed each, `build/signoff/mce_tile-func` and `mce_tile-shift`).
-- Top: routed to GDS from its grid on the final tile views, with two ECO rounds on the extracted wires (top pass 3, run K, 0 router markers). The whole sign-off runs of both variants (`build/signoff/mce_top-func` and `mce_top-shift`) end SIGNOFF OPEN with 28 checks passed each: every check passes but slack, clocks and electrical, whose misses stand in `signoff/pending`: setup at SS -31.6 ps (5 endpoints from `qm0_ready`) and -20.2 ps at `scan_out[24]`, hold at FF -0.6 ps (2 endpoints), port-register skew 46.7 ps against 44.4 ps (3 of 2,275 registers), and 12 pins over the slew limit at SS. DRC, LVS, equiv, rtl, gatesim, mutants, faults, power and IR drop pass (IR 1.57% VDD and 1.78% VSS functional, 0.68% and 0.66% shift, against 1.8%). The project's own checks pass on run K but two: flat timing and the top's clock-tree spread (20 ps), both listed in `signoff/pending`.
+- Tile: routed to GDS with its ECO stage (tile pass 2, rebuilt on this machine from committed files with the same cell area, 2,609.8 um2). Both sign-off variants, func and shift, end SIGNOFF PASS (27 checks passed each, `build/signoff/mce_tile-func` and `mce_tile-shift`).
+- Top: rebuilt from synthesis on the new RTL (top pass 4, run L): placement with the spine repeaters and the scan enable tree, the clock tree balanced per tile, global and detailed routing (0 markers), two ECO rounds and the hold ECO on the extracted wires, GDS merged with the tile. The whole sign-off runs of both variants (`signoff run signoff/mce_top.toml -D variant=func|shift --record`) end SIGNOFF OPEN: every check passes but slack, clocks and electrical, whose misses stand in `signoff/pending`. Setup at SS misses by 58.2 ps in func (6 endpoints on row 0's bus from E6 to E7), hold is met in every mode, port-register skew is 64.7 ps against 44.4 ps (6 of 2,228 registers), and 17 pins are over the slew limit at SS. DRC, LVS, equiv, rtl, gatesim, mutants, faults, power and IR drop pass (IR 1.43% VDD and 1.61% VSS functional, 0.68% and 0.62% shift, against 1.8%).
+- Project checks on run L: floorplan, Vt share and hold buffers, reset simulation, scan shift and scan load, capture and unload at both levels pass; flat timing (setup -58.2 ps func at SS, hold -6.4 ps capture at FF) and the top's clock-tree spread at the tile boundary (29.6 to 73.1 ps at SS against 20 ps) miss and stand in `signoff/pending`.
+- Hand-off: `make handoff` builds and validates the tile's views; its top half and `checks/view_accuracy.py` have not run on the design yet.
 
-The figures below come from the runs named in the last column, recorded in runs/. The tile's were made on the RTL of commit `b7dc2bc` (the tile RTL has not changed since) and the tile flow of commit `2bbd51c`; the top's on the RTL of commit `ed8f4ab` and the top flow of commit `39aa79e` (run K; rows marked run I come from the flow of commit `3bb7fe1`, run G from `d86b489`); bench, coverage and mutant figures on the testbench of commit `5e4259b` and the RTL of commit `36fa845` (top: 19 of 19 bench items, coverage 100% of 366 lines and 165 branches, mutants 29 of 30 and 19 of 20, with `signoff run signoff/mce_top.toml -D 'tile_model=rtl/tile/*.sv' --only lock,design,bench,coverage,mutants`).
+The figures below come from the runs named in the last column, recorded in runs/. The tile's were made on the RTL of commit `b7dc2bc` (the tile RTL has not changed since) and the tile flow of commit `2bbd51c`; the top's on the RTL of commit `36fa845` and the top flow of commit `f04f3ed` with the bump sources of commit `eb20278` (top pass 4, run L; rows that name run K or run I come from the RTL of commit `ed8f4ab` and the flows of commits `39aa79e` and `3bb7fe1`); bench, coverage and mutant figures on the testbench of commit `5e4259b` and the RTL of commit `36fa845` (top: 19 of 19 bench items, coverage 100% of 366 lines and 165 branches, mutants 29 of 30 and 19 of 20, with `signoff run signoff/mce_top.toml -D 'tile_model=rtl/tile/*.sv' --only lock,design,bench,coverage,mutants`).
 
 | Target (the specification's) | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -21,31 +23,31 @@ The figures below come from the runs named in the last column, recorded in runs/
 | Headers in per 1,000 cycles, sustained | at least 2,000 | 2,000 | bench `+test=workload` |
 | First copy after acceptance | at most 12 cycles | 7 cycles | bench `+test=latency` |
 | Tile cells at synthesis | about 25,000 planned, 50,000 ceiling | 14,988 (3,785 flops) | tile pass 1 |
-| Top's own cells at synthesis | about 14,000 planned, 28,000 ceiling | 22,912 (6,088 flops) | top pass 2, run G |
+| Top's own cells at synthesis | about 14,000 planned, 28,000 ceiling | 26,448 (7,175 flops) | top pass 4, run L |
 | Tile setup and hold, func, shift and capture | no negative slack | setup +20.6 ps (SS), hold +15.8 / +15.8 / +15.6 ps (FF) | tile pass 2, sign-off |
 | Tile hold slack in its own run | at least 10 ps | 15.6 ps | tile pass 2, sign-off |
-| Top setup, placed, ideal clock | no negative slack at placement | 0.0 ps, TNS 0 | top pass 2, run G |
-| Top global route overflow | none | 40 after the clock tree (30 rounds), cleared by detailed routing (0 markers) | top pass 3, run I |
-| Top setup and hold after the clock tree | no negative slack | -35.0 ps setup (TNS -92.8), +12.0 ps hold, placement wires; -180.9 ps and -4.7 ps on global-route wires before the ECO | top pass 3, run I |
-| Top setup and hold, routed | no negative slack | setup at SS -31.6 ps func (5 endpoints) and -20.2 ps at `scan_out[24]`, capture met; hold at FF -0.6 ps in every mode (2 endpoints) (miss) | top pass 3, run K, sign-off |
-| Flat timing across the levels | no negative slack | setup at SS -34.9 ps func, 0.0 ps shift and capture; hold at FF -0.6 ps func, -3.2 ps capture, +8.0 ps shift (miss) | `checks/flat_timing.py`, top pass 3 run K |
-| Top slew at SS | 320 ps | 12 pins over, worst 707.5 ps (miss) | top pass 3, run K, sign-off |
-| Top DRC and LVS | no error | pass (DRC: no class beyond a stock block's, 130 of 646 windows as sign-off draws them; LVS: metal to pins) | top pass 3, run K, sign-off |
+| Top setup, placed, ideal clock | no negative slack at placement | 0.0 ps, TNS 0 | top pass 4, run L |
+| Top global route overflow | none | 26 after the clock tree (30 rounds), cleared by detailed routing (0 markers) | top pass 4, run L |
+| Top setup and hold after the clock tree | no negative slack | 0.0 ps setup, +11.6 ps hold, placement wires; -288.6 ps and -9.1 ps on global-route wires before the ECO | top pass 4, run L |
+| Top setup and hold, routed | no negative slack | setup at SS -58.2 ps func (6 endpoints on the row 0 bus from E6 to E7), shift and capture met; hold at FF met in every mode (setup: miss) | top pass 4, run L, sign-off |
+| Flat timing across the levels | no negative slack | setup at SS -58.2 ps func, 0.0 ps shift and capture; hold at FF +2.3 ps func, +14.2 ps shift, -6.4 ps capture (miss) | `checks/flat_timing.py`, top pass 4 run L |
+| Top slew at SS | 320 ps | 17 pins over, worst 599.5 ps at a buffer of the second ECO round (miss) | top pass 4, run L, sign-off |
+| Top DRC and LVS | no error | pass (LVS: metal to pins) | top pass 4, run L, sign-off |
 | Tile utilization, routed | 54% within one point | 54.2% | tile pass 2, run C |
 | Tile outline | 1:1.1 | 67.446 x 74.250 um die, 66.366 x 73.170 um core | tile pass 1 |
-| Channels between tiles | at most 12 um | 1.97 to 2.17 um | `checks/floorplan.py`, top pass 3 run K |
-| SLVT share of cells | at most 32% at each level | tile 16.2%, top 8.4% (routed) | `checks/vt_share.py`, top pass 3 run K |
-| Hold buffers | under 8% of cell area in each mode | tile 3.29% and top 5.08%, all modes together (top: 4.24% func, 0.01% shift, 0.12% capture after the tree, 0.10% and 0.63% in the two ECO rounds) | `checks/vt_share.py`; top pass 3, runs I and K |
+| Channels between tiles | at most 12 um | 2.17 um | `checks/floorplan.py`, top pass 4 run L |
+| SLVT share of cells | at most 32% at each level | tile 16.2%, top 9.4% (routed) | `checks/vt_share.py`, top pass 4 run L |
+| Hold buffers | under 8% of cell area in each mode | tile 3.29% and top 6.10%, all modes together; top per mode from the flow's stage logs: func 5.58% (4.64% after the tree, 0.11% and 0.83% in the ECO rounds, 3 cells in the hold ECO), shift 0.00%, capture 0.51% and 5 cells | `checks/vt_share.py`; top pass 4, run L |
 | Tile clock tree | skew and insertion delay recorded | 224 ps insertion, 27 ps skew (SS) | tile pass 1, sign-off |
-| Top clock tree | port registers within 44.4 ps of the mean | 46.7 ps at SS, 3 of 2,275 port registers (miss) | top pass 3, run K, sign-off |
-| Top clock tree at the tile boundary | a tile's port registers and the top registers beside them within 20 ps | spread 18.1 to 64.0 ps at SS (2 of 8 tiles within 20 ps), 12.0 to 54.8 ps at FF (5 of 8); tile means within 11.1 ps of the top's (miss) | `checks/clock_tree.py`, top pass 3 run K |
-| Top clock tree, tiles | tiles' clock pins ahead by the tile's insertion delay | lead 179.5 ps against 177.4 ps, pins at 279.0 to 293.4 ps (SS, placement wires) | top pass 3, run I, 4_cts |
-| Static IR drop, functional workload | tile 0.6%, top 1.8% | tile 0.078% at 4.10 mW; top 1.57% VDD, 1.78% VSS at 65.0 mW | tile pass 2 and top pass 3 run K, sign-off |
-| Static IR drop, shift workload | tile 0.6%, top 1.8% | tile 0.061% at 1.97 mW; top 0.68% VDD, 0.66% VSS at 34.4 mW | tile pass 2 and top pass 3 run K, sign-off shift variant |
+| Top clock tree | port registers within 44.4 ps of the mean | 64.7 ps at SS, 6 of 2,228 port registers (miss) | top pass 4, run L, sign-off |
+| Top clock tree at the tile boundary | a tile's port registers and the top registers beside them within 20 ps | spread 29.6 to 73.1 ps at SS, 21.6 to 56.7 ps at FF (0 of 8 tiles within 20 ps); tile means within 12.3 ps of the top's (miss) | `checks/clock_tree.py`, top pass 4 run L |
+| Top clock tree, tiles | tiles' clock pins ahead of the top registers beside them by the arrival at the tile's port registers (183.9 ps) | every tile within -9.3 to +6.2 ps of that (SS, placement wires) | top pass 4, run L, 4_cts |
+| Static IR drop, functional workload | tile 0.6%, top 1.8% | tile 0.078% at 4.10 mW; top 1.43% VDD (10.0 mV), 1.61% VSS (11.3 mV) at 65.2 mW | tile pass 2 and top pass 4 run L, sign-off |
+| Static IR drop, shift workload | tile 0.6%, top 1.8% | tile 0.061% at 1.97 mW; top 0.68% VDD (4.79 mV), 0.62% VSS (4.36 mV) at 35.1 mW | tile pass 2 and top pass 4 run L, sign-off shift variant |
 | Tile DRC and LVS | no error | pass | tile pass 2, sign-off |
 | Slew at SS | 320 ps | tile: worst 293.5 ps | tile pass 2, sign-off |
-| Scan chains | balanced within 5% | tile 4 chains of 946 to 947 flops; top 32 chains of 1,136 to 1,138 with 64 lockup latches | tile and top pass 1 and 2 |
-| Scan shift through every chain | pattern carried | tile routed netlist: pass (4 chains); routed top with routed tiles: pass (32 chains, 36,391 flops, 2,292 shift cycles) | `checks/scan_shift.py`, top pass 3 run K |
+| Scan chains | balanced within 5% | tile 4 chains of 946 to 947 flops; top 32 chains of 1,170 to 1,172 with 64 lockup latches, first and last top flop at most 20.4 um from its port | `checks/floorplan.py`, top pass 4 run L |
+| Scan shift through every chain | pattern carried | tile routed netlist: pass (4 chains); routed top with routed tiles: pass (32 chains, 37,475 flops, 2,360 shift cycles) | `checks/scan_shift.py`, top pass 4 run L |
 | Scan load, capture and unload | every captured bit unloaded | tile routed: pass; routed top with routed tiles: pass (every flop of every phase group loaded, 20 of 20 head flops ahead of group 2 and 3 tiles unloaded) | `checks/scan_capture.py`, top pass 3 run K |
 | Line and branch coverage | 90% | 100% and 100% at both levels | `signoff run --only coverage`, in CI |
 | Mutants caught | 26 of 30 and 14 of 20 control | top 29/30 and 19/20, tile 30/30 and 18/20 | `signoff run --only mutants`; top also in run K's whole runs |
