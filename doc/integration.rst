@@ -304,41 +304,42 @@ and one corner loaded, from the mode's constraints without ``set_driving_cell``.
      - as above
    * - ``mce_top/mce_top.gds``
      - ``make handoff`` (copy of the top flow's ``6_final.gds``)
-     - ``views.py``: one top cell ``mce_top``, eight ``mce_tile`` instances, the tile cell with its layout.
-       DRC and LVS: sign-off of each top variant
-     - not built yet
+     - ``views.py``: one top cell ``mce_top``, 189.648 x 332.640 um, eight ``mce_tile`` instances with the tile's
+       layout. DRC and LVS: sign-off of each top variant
+     - commit 7e5edb2, from run L's ``build/mce_top/6_final.odb`` (sha256 28c2cc462a0c5260)
    * - ``mce_top/mce_top.lef``
      - ``make handoff`` (``flow/handoff/top_lef.tcl``)
-     - ``views.py``: signal pins on the south and north edges up to M7, VDD and VSS pins on the M9 straps that
-       the bumps feed, obstructions M1 to M9
-     - not built yet
+     - ``views.py``: 1,792 signal pins (696 south, 1,096 north) up to M7, VDD and VSS pins on the M9 straps
+       that the bumps feed (37 and 36), obstructions M1 to M9
+     - as above
    * - ``mce_top/mce_top_{slow,typical,fast}.lib``, ``mce_top_shift_*.lib``, ``mce_top_capture_*.lib``
      - ``make handoff`` (``flow/handoff/liberty.tcl``)
      - ``views.py`` as for the tile. Accuracy: ``make check-views``, not run yet
-     - not built yet
+     - as above
    * - ``mce_top/mce_top.v``
      - ``make handoff`` (the top's ``6_final.v`` with the tile's module)
      - ``views.py``: modules ``mce_top`` and ``mce_tile``, eight tile instances
-     - not built yet
+     - as above
    * - ``mce_top/mce_top.spef``
      - ``make handoff`` (the top's ``6_final.spef`` with a ``*DEFINE`` line for each tile instance)
      - ``views.py``: ``*DESIGN "mce_top"``, each of the eight tile instances defined to take ``mce_tile``, the
        design of ``mce_tile.spef``. ``make check-views`` reads the tile's parasitics by these lines
-     - not built yet
+     - as above
    * - ``mce_top/mce_top_{func,shift,capture}.sdc``
      - ``make handoff`` (``flow/handoff/sdc.tcl``)
-     - Read back on the final database with the tiles' slow views, as for the tile
-     - not built yet
+     - Read back on the final database with the tiles' slow views: func -58.20 and +25.01 ps, shift 0.00 and
+       +35.78 ps, capture 0.00 and +25.01 ps of setup and hold at SS, the committed constraints' own figures
+     - as above
 
-The top's views need the top's final database, which is not built yet, so ``make handoff`` fails at present with
-``the top's final views are not all there or not current``. The tile's were built by ``make handoff-tile`` at
+The top's views were built by ``make handoff`` at commit 7e5edb2 from run L's final database (16 views, PASS).
+The tile's were built by ``make handoff-tile`` at
 commit e828b2e, with only the hand-off files themselves uncommitted, from the tile's final database in
 ``build/mce_tile``. Its SDC sessions time func at +20.58 ps of setup at SS, which equals tile pass 2, run C's
-sign-off figure (+20.6 ps). That database is not recorded against a run, so the run that built it must be
-confirmed before release.
+sign-off figure (+20.6 ps). That database was rebuilt from committed files by this machine's tile flow, with the same cell area
+(2,609.8 um2) and sign-off results as tile pass 2.
 
 How accurate the timing views are is stated by ``make check-views`` (see the Project checks document), which
-has not run yet because the top's views do not exist.
+has not run on the design yet (about three hours of timing sessions).
 
 Open items
 ----------

@@ -13,7 +13,7 @@ The tile is signed off (SIGNOFF PASS in both variants); the top is not (SIGNOFF 
 - Tile: routed to GDS with its ECO stage (tile pass 2, rebuilt on this machine from committed files with the same cell area, 2,609.8 um2). Both sign-off variants, func and shift, end SIGNOFF PASS (27 checks passed each, `build/signoff/mce_tile-func` and `mce_tile-shift`).
 - Top: rebuilt from synthesis on the new RTL (top pass 4, run L): placement with the spine repeaters and the scan enable tree, the clock tree balanced per tile, global and detailed routing (0 markers), two ECO rounds and the hold ECO on the extracted wires, GDS merged with the tile. The whole sign-off runs of both variants (`signoff run signoff/mce_top.toml -D variant=func|shift --record`) end SIGNOFF OPEN: every check passes but slack, clocks and electrical, whose misses stand in `signoff/pending`. Setup at SS misses by 58.2 ps in func (6 endpoints on row 0's bus from E6 to E7), hold is met in every mode, port-register skew is 64.7 ps against 44.4 ps (6 of 2,228 registers), and 17 pins are over the slew limit at SS. DRC, LVS, equiv, rtl, gatesim, mutants, faults, power and IR drop pass (IR 1.43% VDD and 1.61% VSS functional, 0.68% and 0.62% shift, against 1.8%).
 - Project checks on run L: floorplan, Vt share and hold buffers, reset simulation, scan shift and scan load, capture and unload at both levels pass; flat timing (setup -58.2 ps func at SS, hold -6.4 ps capture at FF) and the top's clock-tree spread at the tile boundary (29.6 to 73.1 ps at SS against 20 ps) miss and stand in `signoff/pending`.
-- Hand-off: `make handoff` builds and validates the tile's views; its top half and `checks/view_accuracy.py` have not run on the design yet.
+- Hand-off: `make handoff` built and validated every view of both levels from run L's final databases at commit `7e5edb2` (17 tile views and 16 top views, listed in the integration notes). `checks/view_accuracy.py` has not run on the design yet, so the accuracy of the Liberty views is not stated.
 
 The figures below come from the runs named in the last column, recorded in runs/. The tile's were made on the RTL of commit `b7dc2bc` (the tile RTL has not changed since) and the tile flow of commit `2bbd51c`; the top's on the RTL of commit `36fa845` and the top flow of commit `f04f3ed` with the bump sources of commit `eb20278` (top pass 4, run L; rows that name run K or run I come from the RTL of commit `ed8f4ab` and the flows of commits `39aa79e` and `3bb7fe1`); bench, coverage and mutant figures on the testbench of commit `5e4259b` and the RTL of commit `36fa845` (top: 19 of 19 bench items, coverage 100% of 366 lines and 165 branches, mutants 29 of 30 and 19 of 20, with `signoff run signoff/mce_top.toml -D 'tile_model=rtl/tile/*.sv' --only lock,design,bench,coverage,mutants`).
 
