@@ -210,6 +210,192 @@ close $insertion_file
 set registers [all_registers -clock clk_core -edge_triggered -clock_pins]
 set tile_clock_pins [get_pins u_tile_*/clk]
 
+# The tree builder puts the ungated registers (576 here, most of them in the ingress and register blocks, the rest
+# control registers spread along the spine) on a tree of their own, clk_core_regs, behind a chain of delay buffers
+# that matches it to the clock gates' side. Its few taps are far apart: leaves beside row 1 hung on 86 to 118 um
+# of wire from a tap at row 2 and arrived 85 ps after the other registers, and the whole tree arrived 28 ps late
+# (run L, 4_cts.odb). Those registers drive the tiles and the link outputs, so the tile boundary and the port
+# registers' skew take that lateness. First take delay buffers off the tree's root chain while it is late, then
+# feed each leaf that is still late from the nearest earlier buffer of the ungated tree, through a chain of small
+# buffers beside the leaf, sized to its lateness and corrected by measurement.
+proc regs_tree_pins {registers} {
+  set mine {}
+  set other {}
+  foreach pin $registers {
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match clkbuf_*_clk_core_regs [[$driver getInst] getName]]} {
+      lappend mine $pin
+    } else {
+      lappend other $pin
+    }
+  }
+  return [list $mine $other]
+}
+proc leaf_sinks {leaf} {
+  set pins {}
+  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend pins [get_pins [[$iterm getInst] getName]/CLK]
+    }
+  }
+  return $pins
+}
+proc output_arrival {inst} {
+  return [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
+}
+proc distance_um {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  return [expr {(abs($ax - $bx) + abs($ay - $by)) / 1000.0}]
+}
+set regs_tolerance 8
+set regs_buffer [$db findMaster BUFx4f_ASAP7_75t_L]
+set regs_root [$block findInst clkbuf_regs_0_clk_core]
+if {$regs_root eq "NULL"} {
+  error "cts: the tree builder made no tree for the ungated registers"
+}
+for {set step 0} {$step < 6} {incr step} {
+  estimate_parasitics -placement
+  lassign [regs_tree_pins $registers] mine other
+  set gap [expr {[mean_arrival $mine] - [mean_arrival $other]}]
+  puts [format "cts: ungated registers' tree, %d registers %.1f ps after the other %d" [llength $mine] $gap \
+    [llength $other]]
+  set above [[[$regs_root findITerm A] getNet] getFirstOutput]
+  if {$gap < 12 || $above eq "NULL" || ![string match delaybuf_* [[$above getInst] getName]]} {
+    break
+  }
+  set delay [$above getInst]
+  set input [[$delay findITerm A] getNet]
+  [$regs_root findITerm A] disconnect
+  [$regs_root findITerm A] connect $input
+  set output [[$delay findITerm Y] getNet]
+  odb::dbInst_destroy $delay
+  odb::dbNet_destroy $output
+  puts "cts: delay buffer taken off the ungated registers' root"
+}
+
+# Feed the late leaves
+estimate_parasitics -placement
+set target [mean_arrival $other]
+set sources {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {([string match clkbuf_*_clk_core $name] || [string match clkbuf_*_clk_core_regs $name]) &&
+      ![string match clkbuf_leaf_*_clk_core_regs $name] && [$inst findITerm Y] ne "NULL" &&
+      [[$inst findITerm Y] getNet] ne "NULL"} {
+    lappend sources $inst
+  }
+}
+set fed {}
+foreach leaf [$block getInsts] {
+  if {![string match clkbuf_leaf_*_clk_core_regs [$leaf getName]]} {
+    continue
+  }
+  set sinks [leaf_sinks $leaf]
+  if {[llength $sinks] == 0} {
+    continue
+  }
+  set late [expr {[mean_arrival $sinks] - $target}]
+  if {$late <= $regs_tolerance} {
+    continue
+  }
+  # The latest source within reach that leaves room for one buffer; the reach widens if none is found
+  set wanted [expr {[get_property [get_pins [$leaf getName]/A] arrival_max_rise] - $late}]
+  set best ""
+  foreach reach {40 80 160} {
+    foreach source $sources {
+      set distance [distance_um $source $leaf]
+      set arrival [output_arrival $source]
+      if {$distance <= $reach && $arrival + 15 + 0.25 * $distance <= $wanted &&
+          ($best eq "" || $arrival > [lindex $best 1])} {
+        set best [list $source $arrival $distance]
+      }
+    }
+    if {$best ne ""} {
+      break
+    }
+  }
+  if {$best eq ""} {
+    puts "cts: no earlier source for [$leaf getName]"
+    continue
+  }
+  lassign $best source arrival distance
+  set count [expr {max(1, round(($wanted - $arrival - 0.25 * $distance) / 18.0))}]
+  set name [$leaf getName]
+  set net [[$source findITerm Y] getNet]
+  lassign [$leaf getLocation] x y
+  set chain {}
+  for {set index 0} {$index < $count} {incr index} {
+    set buffer [odb::dbInst_create $block $regs_buffer ${name}_feed_$index]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block ${name}_feed_${index}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    lappend chain $buffer
+  }
+  [$leaf findITerm A] disconnect
+  [$leaf findITerm A] connect $net
+  dict set fed $name [list $leaf $chain $count]
+  puts [format "cts: %s %.1f ps late, fed from %s (%.1f um, %.1f ps) through %d buffers" $name $late \
+    [$source getName] $distance $arrival $count]
+}
+
+# Correct each fed leaf's chain by a buffer at a time
+for {set round 0} {$round < 4} {incr round} {
+  estimate_parasitics -placement
+  set changed 0
+  dict for {name entry} $fed {
+    lassign $entry leaf chain next
+    set late [expr {[mean_arrival [leaf_sinks $leaf]] - $target}]
+    if {$late > $regs_tolerance && [llength $chain] > 1} {
+      # Take the first buffer out: the second reads the source's net
+      set first [lindex $chain 0]
+      set input [[$first findITerm A] getNet]
+      set output [[$first findITerm Y] getNet]
+      set second [lindex $chain 1]
+      [$second findITerm A] disconnect
+      [$second findITerm A] connect $input
+      odb::dbInst_destroy $first
+      odb::dbNet_destroy $output
+      set chain [lrange $chain 1 end]
+      incr changed
+    } elseif {$late < -$regs_tolerance} {
+      # Put a buffer in front of the first
+      set first [lindex $chain 0]
+      set input [[$first findITerm A] getNet]
+      lassign [$first getLocation] x y
+      set buffer [odb::dbInst_create $block $regs_buffer ${name}_feed_$next]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set net [odb::dbNet_create $block ${name}_feed_${next}_net]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $input
+      [$buffer findITerm Y] connect $net
+      [$first findITerm A] disconnect
+      [$first findITerm A] connect $net
+      set chain [concat [list $buffer] $chain]
+      incr next
+      incr changed
+    }
+    dict set fed $name [list $leaf $chain $next]
+  }
+  if {$changed == 0} {
+    break
+  }
+  puts "cts: round $round, $changed fed leaves corrected by a buffer"
+}
+estimate_parasitics -placement
+lassign [regs_tree_pins $registers] mine other
+set worst 0.0
+foreach pin $mine {
+  set worst [expr {max($worst, [get_property $pin arrival_max_rise])}]
+}
+puts [format "cts: ungated registers at a mean of %.1f ps, latest %.1f ps; the other registers at %.1f ps" \
+  [mean_arrival $mine] $worst [mean_arrival $other]]
+detailed_placement
+
 # Put a buffer in front of a load pin, beside the load or at a given place
 proc pad_pin {iterm name master {point {}}} {
   global block
