@@ -149,14 +149,15 @@ foreach line [split [read $report] "\n"] {
   }
 }
 close $report
-# A slow output is the driver's own weakness: such a cell becomes the strongest of its kind and Vt
+# A slow output is the driver's own weakness: such a cell becomes the strongest of its kind and Vt, up to a drive of
+# 12 (a BUFx24 loads its own driver with 10 times the input capacitance of a BUFx2)
 set strongest {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
     if {[regexp {^(.+?)x([0-9]+)(p[0-9]+)?f?_ASAP7_75t_(L|R|SL)$} [$master getName] -> kind whole part vt]} {
       set drive [expr {$whole + ($part eq "" ? 0 : double("0.[string range $part 1 end]"))}]
       set key $kind/$vt
-      if {![dict exists $strongest $key] || [lindex [dict get $strongest $key] 0] < $drive} {
+      if {$drive <= 12 && (![dict exists $strongest $key] || [lindex [dict get $strongest $key] 0] < $drive)} {
         dict set strongest $key [list $drive $master]
       }
     }
@@ -211,6 +212,18 @@ dict for {net_name iterms} $by_net {
   }
   set x [expr {($dx + $sx / [llength $iterms]) / 2}]
   set y [expr {($dy + $sy / [llength $iterms]) / 2}]
+  # The driver now drives half the wire to the split: make it the strongest of its kind and Vt too. Left at its
+  # size, a repair BUFx2 gave the split's own input 599.5 ps of slew at SS (run L).
+  set driver_inst [$driver getInst]
+  if {[regexp {^(.+?)x([0-9]+)(p[0-9]+)?f?_ASAP7_75t_(L|R|SL)$} [[$driver_inst getMaster] getName] -> kind whole part vt] &&
+      [dict exists $strongest $kind/$vt]} {
+    set master [lindex [dict get $strongest $kind/$vt] 1]
+    if {$master ne [$driver_inst getMaster]} {
+      puts "eco2: [$driver_inst getName] drives a slow wire, [[$driver_inst getMaster] getName] to [$master getName]"
+      $driver_inst swapMaster $master
+      incr upsized
+    }
+  }
   set name eco2_wire_split_$split
   set inst [odb::dbInst_create $block $buffer_master $name]
   $inst setLocation [expr {$x - [$buffer_master getWidth] / 2}] [expr {$y - [$buffer_master getHeight] / 2}]
@@ -226,7 +239,7 @@ dict for {net_name iterms} $by_net {
     [llength $iterms] [expr {(abs($x - $dx) + abs($y - $dy)) / double([$block getDbUnitsPerMicron])}]]
   incr split
 }
-puts "eco2: $split slow wires split"
+puts "eco2: $split slow wires split, $upsized drivers upsized in all"
 
 # 4. Setup at the slow corner, then hold at the fast one with delay cells, keeping setup
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns 100

@@ -15,5 +15,9 @@ foreach pass {wires loads} {
 }
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end -digits 1 \
   > $reports/5_5_hold_${mode}_after.txt
-puts [format "hold_judge: mode %s, hold %.1f ps at FF, setup %.1f ps at SS, on extracted wires" $mode \
-  [sta::worst_slack -min] [sta::worst_slack -max]]
+report_check_types -max_slew -violators > $reports/5_5_hold_${mode}_slew_after.txt
+set channel [open $reports/5_5_hold_${mode}_slew_after.txt]
+set slow [regexp -all {\(VIOLATED\)} [read $channel]]
+close $channel
+puts [format "hold_judge: mode %s, hold %.1f ps at FF, setup %.1f ps at SS, %d pins over the slew limit, on extracted\
+  wires" $mode [sta::worst_slack -min] [sta::worst_slack -max] $slow]
