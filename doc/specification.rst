@@ -591,6 +591,19 @@ its port until its registers arrive with those of ``clk_core``. Without that, th
 the hold repair of the test modes put chains of 25 delay cells on the crossing links, and those missed the
 functional mode's one-period crossing bound by 320 ps (top pass 2, run G).
 
+The tree builder puts the ungated registers of ``clk_core`` (576 in the top, most of them in the ingress and
+register blocks, the rest control registers along the spine) on a tree of their own behind a chain of delay
+buffers, with few taps far apart. The top's tree takes delay buffers off that chain while its registers arrive
+more than 12 ps after the others, and feeds each of its leaves that is still more than 8 ps late from the nearest
+earlier buffer of the ungated tree, through a chain of small buffers beside the leaf, corrected a buffer at a
+time. On the placed top of run M this took one delay buffer off and fed 10 leaves through 1 to 5 buffers each;
+the latest ungated register then arrived 25.5 ps after the mean of the others, where leaves beside row 1 had been
+85 ps late on 86 to 118 um of wire (top pass 5, run M; top pass 4, run L).
+
+The registers that capture the tiles' outputs are repaired for hold in the flow's last ECO with 18 ps of clock
+uncertainty instead of 8 ps, because flat timing reads hold there 4 to 6 ps worse than timing against the tile's
+views (top pass 4, run L: -6.4 ps in capture mode at FF, where the views met hold).
+
 In shift mode the hold risk is at the fast corner on the Q to SI paths inside each group, a few picoseconds of
 data delay against the skew of the tree. Each level keeps its hold buffers under 8% of its cell area in each
 mode, so the tree is balanced first and hold is repaired second. For the tile that allows about 220 um2 of the

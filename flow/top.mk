@@ -188,10 +188,10 @@ $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_3_eco.stamp
 	@$(call top_run,env TOP_SPEF=$(TOP_BUILD)/5_2_drt.spef $(call top_open,$(TOP_BUILD)/5_2_drt.odb,func) $(TOP_SCRIPTS)/eco.tcl,5_3_eco)
 	@grep -ahE '^(eco|hold):|^worst slack|^tns' $(TOP_BUILD)/logs/5_3_eco.log
 	@# A route that stops at a pin without access (DRT-1231) runs again with that pin's net unrouted too
-	@no_access=; for attempt in 1 2 3; do \
+	@no_access=; for attempt in 1 2 3 4 5; do \
 	  if env TOP_ECO_NO_ACCESS="$$no_access" $(TOP_OPENROAD) $(TOP_SCRIPTS)/eco_route.tcl > $(TOP_BUILD)/logs/5_3_eco_route.log 2>&1; then break; fi; \
 	  pins=$$(grep -aoE 'DRT-1231\] Pin [^ ]+' $(TOP_BUILD)/logs/5_3_eco_route.log | awk '{print $$3}' | sort -u); \
-	  if [ -z "$$pins" ] || [ $$attempt = 3 ]; then tail -30 $(TOP_BUILD)/logs/5_3_eco_route.log; exit 1; fi; \
+	  if [ -z "$$pins" ] || [ $$attempt = 5 ]; then tail -30 $(TOP_BUILD)/logs/5_3_eco_route.log; exit 1; fi; \
 	  echo "eco_route: attempt $$attempt stopped at pins without access:" $$pins; \
 	  no_access="$$no_access $$pins"; \
 	done
@@ -209,10 +209,10 @@ $(TOP_BUILD)/5_4_eco2.odb: $(TOP_BUILD)/5_4_eco2.stamp
 	@$(call top_run,env TOP_ECO_STAGE=5_4_eco2 TOP_ECO_HOLD_MARGIN=$(TOP_ECO2_HOLD_MARGIN) TOP_SPEF=$(TOP_BUILD)/5_3_eco.spef $(call top_open,$(TOP_BUILD)/5_3_eco.odb,func) $(TOP_SCRIPTS)/eco2.tcl,5_4_eco2)
 	@grep -ahE '^(eco2|hold):|^worst slack|^tns' $(TOP_BUILD)/logs/5_4_eco2.log
 	@# A route that stops at a pin without access (DRT-1231) runs again with that pin's net unrouted too
-	@no_access=; for attempt in 1 2 3; do \
+	@no_access=; for attempt in 1 2 3 4 5; do \
 	  if env TOP_ECO_STAGE=5_4_eco2 TOP_ECO_NO_ACCESS="$$no_access" $(TOP_OPENROAD) $(TOP_SCRIPTS)/eco2_route.tcl > $(TOP_BUILD)/logs/5_4_eco2_route.log 2>&1; then break; fi; \
 	  pins=$$(grep -aoE 'DRT-1231\] Pin [^ ]+' $(TOP_BUILD)/logs/5_4_eco2_route.log | awk '{print $$3}' | sort -u); \
-	  if [ -z "$$pins" ] || [ $$attempt = 3 ]; then tail -30 $(TOP_BUILD)/logs/5_4_eco2_route.log; exit 1; fi; \
+	  if [ -z "$$pins" ] || [ $$attempt = 5 ]; then tail -30 $(TOP_BUILD)/logs/5_4_eco2_route.log; exit 1; fi; \
 	  echo "eco_route: attempt $$attempt stopped at pins without access:" $$pins; \
 	  no_access="$$no_access $$pins"; \
 	done
@@ -232,10 +232,10 @@ $(TOP_BUILD)/5_5_hold.odb: $(TOP_BUILD)/5_5_hold.stamp
 	@$(call top_run,env TOP_SPEF=$(TOP_BUILD)/5_4_eco2.spef TOP_OUT_DB=$(TOP_BUILD)/5_5_hold_place.odb $(call top_open,$(TOP_BUILD)/5_5_hold_shift.odb,capture) $(TOP_SCRIPTS)/eco_hold.tcl,5_5_hold_capture)
 	@grep -ahE '^(eco_hold|hold):|^worst slack' $(TOP_BUILD)/logs/5_5_hold_func.log $(TOP_BUILD)/logs/5_5_hold_shift.log $(TOP_BUILD)/logs/5_5_hold_capture.log
 	@# A route that stops at a pin without access (DRT-1231) runs again with that pin's net unrouted too
-	@no_access=; for attempt in 1 2 3; do \
+	@no_access=; for attempt in 1 2 3 4 5; do \
 	  if env TOP_ECO_STAGE=5_5_hold TOP_ECO_NO_ACCESS="$$no_access" $(TOP_OPENROAD) $(TOP_SCRIPTS)/eco2_route.tcl > $(TOP_BUILD)/logs/5_5_hold_route.log 2>&1; then break; fi; \
 	  pins=$$(grep -aoE 'DRT-1231\] Pin [^ ]+' $(TOP_BUILD)/logs/5_5_hold_route.log | awk '{print $$3}' | sort -u); \
-	  if [ -z "$$pins" ] || [ $$attempt = 3 ]; then tail -30 $(TOP_BUILD)/logs/5_5_hold_route.log; exit 1; fi; \
+	  if [ -z "$$pins" ] || [ $$attempt = 5 ]; then tail -30 $(TOP_BUILD)/logs/5_5_hold_route.log; exit 1; fi; \
 	  echo "eco_route: attempt $$attempt stopped at pins without access:" $$pins; \
 	  no_access="$$no_access $$pins"; \
 	done
