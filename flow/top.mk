@@ -48,7 +48,7 @@ top_run = mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports && $(1) > $(TOP_BUILD)
 TOP_OPENROAD := openroad -no_init -no_splash -exit -threads $(TOP_THREADS)
 TOP_PYTHON_OPENROAD := openroad -python -no_splash -exit -threads $(TOP_THREADS)
 
-.PHONY: top-force top-synth top-floorplan top-place top-bumps top-stub top-cts top-grt top-route top-eco top-eco2 top-hold top-final top-ports
+.PHONY: top-force top-synth top-floorplan top-place top-bumps top-stub top-cts top-grt top-route top-eco top-eco2 top-hold top-clock top-final top-ports
 
 # Provisional tile views
 $(TOP_BUILD)/tile_stub/mce_tile_stub.lef $(TOP_BUILD)/tile_stub/mce_tile_stub_slow.lib $(TOP_BUILD)/tile_stub/mce_tile_stub_fast.lib &: \
@@ -245,8 +245,30 @@ $(TOP_BUILD)/5_5_hold.odb: $(TOP_BUILD)/5_5_hold.stamp
 	@grep -ahE '^hold_judge:' $(TOP_BUILD)/logs/5_5_hold_judge_*.log
 top-hold: $(TOP_BUILD)/5_5_hold.odb
 
+# 5 clock-pin ECO on the hold stage's routed database: a register clock pin over 60 ps of slew at SS gets a buffer
+# beside it, the changed nets are routed again and every mode is timed on a new extraction
+$(TOP_BUILD)/5_6_clock.stamp: $(TOP_BUILD)/5_5_hold.odb $(TOP_MODE_SDCS) $(TOP_CORNER_SCRIPTS) $(TOP_SCRIPTS)/extract.tcl \
+    $(TOP_SCRIPTS)/eco_clock.tcl $(TOP_SCRIPTS)/eco2_route.tcl $(TOP_SCRIPTS)/hold_judge.tcl top-force
+	@$(STAMP) $@ $(filter-out top-force,$^) $(TOP_TILE_VIEWS) -- $(TOP_LAYER_ADJUSTMENTS)
+$(TOP_BUILD)/5_6_clock.odb: $(TOP_BUILD)/5_6_clock.stamp
+	@$(call top_run,env TOP_SPEF=$(TOP_BUILD)/5_5_hold.spef $(call top_open,$(TOP_BUILD)/5_5_hold.odb,func) $(TOP_SCRIPTS)/eco_clock.tcl,5_6_clock)
+	@grep -ahE '^eco_clock:|^worst slack' $(TOP_BUILD)/logs/5_6_clock.log
+	@# A route that stops at a pin without access (DRT-1231) runs again with that pin's net unrouted too
+	@no_access=; for attempt in 1 2 3 4 5; do \
+	  if env TOP_ECO_STAGE=5_6_clock TOP_ECO_NO_ACCESS="$$no_access" $(TOP_OPENROAD) $(TOP_SCRIPTS)/eco2_route.tcl > $(TOP_BUILD)/logs/5_6_clock_route.log 2>&1; then break; fi; \
+	  pins=$$(grep -aoE 'DRT-1231\] Pin [^ ]+' $(TOP_BUILD)/logs/5_6_clock_route.log | awk '{print $$3}' | sort -u); \
+	  if [ -z "$$pins" ] || [ $$attempt = 5 ]; then tail -30 $(TOP_BUILD)/logs/5_6_clock_route.log; exit 1; fi; \
+	  echo "eco_route: attempt $$attempt stopped at pins without access:" $$pins; \
+	  no_access="$$no_access $$pins"; \
+	done
+	@grep -ahE '^eco_route:' $(TOP_BUILD)/logs/5_6_clock_route.log
+	@$(call top_run,env OPEN_DB=$@ TOP_SPEF=$(TOP_BUILD)/5_6_clock.spef $(TOP_OPENROAD) $(TOP_SCRIPTS)/extract.tcl,5_6_clock_extract)
+	@for mode in $(TOP_MODES); do $(call top_run,env TOP_SPEF=$(TOP_BUILD)/5_6_clock.spef $(call top_open,$@,$$mode) $(TOP_SCRIPTS)/hold_judge.tcl,5_6_clock_judge_$$mode); done
+	@grep -ahE '^hold_judge:' $(TOP_BUILD)/logs/5_6_clock_judge_*.log
+top-clock: $(TOP_BUILD)/5_6_clock.odb
+
 # 6 fill, hand-off files, GDS with the tiles' layouts, picture
-$(TOP_BUILD)/6_final.stamp: $(TOP_BUILD)/5_5_hold.odb $(TOP_SCRIPTS)/final.tcl $(TOP_SCRIPTS)/gds.py top-force
+$(TOP_BUILD)/6_final.stamp: $(TOP_BUILD)/5_6_clock.odb $(TOP_SCRIPTS)/final.tcl $(TOP_SCRIPTS)/gds.py top-force
 	@$(STAMP) $@ $(filter-out top-force,$^) build/mce_tile/6_final.gds
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_final.stamp $(TOP_TYPICAL_LIBS)
 	@$(call top_run,$(TOP_OPENROAD) $(TOP_SCRIPTS)/final.tcl,6_final)

@@ -44,19 +44,19 @@ mce_top-func,bench_shift_window_from_ns,7745
 mce_top-func,bench_shift_window_to_ns,10245
 mce_top-func,bench_workload_window_from_ns,1000
 mce_top-func,bench_workload_window_to_ns,2776
-mce_top-func,cell_area_um2,6194.2
+mce_top-func,cell_area_um2,6163.53
 mce_top-func,core_area_um2,61961
 mce_top-func,die_area_um2,63084.5
 mce_top-func,excepted_endpoints,252
 mce_top-func,exceptions,15
-mce_top-func,hold_slack_ns,0.005137
+mce_top-func,hold_slack_ns,0.006017
 mce_top-func,max_delays_ns,0.888
 mce_top-func,period_ns,0.888
-mce_top-func,power_mw,65.1735
-mce_top-func,setup_slack_ns,-0.058197
+mce_top-func,power_mw,65.1331
+mce_top-func,setup_slack_ns,0
 mce_top-func,synth_cells,25280
 mce_top-func,timed_endpoints,61232
-mce_top-func,wire_length_um,899697
+mce_top-func,wire_length_um,897407
 mce_top-shift,bench_copies_per_kcycle,4000
 mce_top-shift,bench_first_copy_latency_cycles,7
 mce_top-shift,bench_headers_per_kcycle,2000
@@ -64,16 +64,16 @@ mce_top-shift,bench_shift_window_from_ns,7745
 mce_top-shift,bench_shift_window_to_ns,10245
 mce_top-shift,bench_workload_window_from_ns,1000
 mce_top-shift,bench_workload_window_to_ns,2776
-mce_top-shift,cell_area_um2,6194.2
+mce_top-shift,cell_area_um2,6163.53
 mce_top-shift,core_area_um2,61961
 mce_top-shift,die_area_um2,63084.5
 mce_top-shift,excepted_endpoints,252
 mce_top-shift,exceptions,15
-mce_top-shift,hold_slack_ns,0.005137
+mce_top-shift,hold_slack_ns,0.006017
 mce_top-shift,max_delays_ns,0.888
 mce_top-shift,period_ns,0.888
-mce_top-shift,power_mw,35.0956
-mce_top-shift,setup_slack_ns,-0.058197
+mce_top-shift,power_mw,35.0564
+mce_top-shift,setup_slack_ns,0
 mce_top-shift,synth_cells,25280
 mce_top-shift,timed_endpoints,61232
-mce_top-shift,wire_length_um,899697
+mce_top-shift,wire_length_um,897407
