@@ -7,9 +7,10 @@ queue-manager links, the register port and the supply bumps above it. Its ports 
 the Interface document, and its budgets, floorplan and clocking in the Specification. These notes cover what you
 must do around the block.
 
-The tile is signed off (SIGNOFF PASS in both sign-off variants, tile pass 2, run C). The top's sign-off ends
-SIGNOFF OPEN in both variants on top pass 4, run L (28 checks passed each; slack, clocks and electrical open),
-and Open items below lists what stands open.
+The tile is signed off (SIGNOFF PASS in both sign-off variants, tile pass 2, run C), and so is the top (SIGNOFF
+PASS in both variants, top pass 5, run M, 31 checks each). Open items below lists what the project's own checks
+still find open. The views of the Views section were built from run L (top pass 4) and have not been built again
+from run M; the placement, outline, pins and bumps of the two runs are the same.
 
 Placing the block
 -----------------
@@ -120,7 +121,7 @@ Your test clock controller must:
 
 The top's tree delays ``clk_reg`` at its pin until its registers see the same arrival as those of ``clk_core``.
 The insertion delay from the ``clk_core`` pin to the top's port registers is
-469.8 ps at SS (the mean over the 2,228 port registers in sign-off of top pass 4, run L).
+476.3 ps at SS (the mean over the 2,228 port registers in sign-off of top pass 5, run M; run L's was 469.8 ps).
 Balance your clock tree so that the registers at the other end of each link see their clock at that arrival,
 because the port budgets count from it (Port budgets below).
 
@@ -344,20 +345,18 @@ has not run on the design yet (about three hours of timing sessions).
 Open items
 ----------
 
-The items below are those of top pass 4, run L, as ``signoff/pending`` lists them.
+The items below are those of top pass 5, run M, as ``signoff/pending`` lists them. The sign-off command
+itself passes on run M in both variants.
 
 ======================== =====================================================================================
-Key                      Figure (top pass 4, run L)
+Key                      Figure (top pass 5, run M)
 ======================== =====================================================================================
-``mce_top:slack``        setup at SS -58.2 ps in func (6 of 16,818 endpoints, all on row 0's bus from the merge
-                         register to the link output register); hold met at FF in every mode
-``mce_top:clocks``       port-register skew 64.7 ps at SS against 44.4 ps (6 of 2,228 port registers, worst
-                         ``g_row[3]``'s ``skid_valid`` at 534.6 ps against a mean of 469.8 ps)
-``mce_top:electrical``   17 pins over the 320 ps slew limit at SS, worst 599.5 ps at the input of a buffer that
-                         the second ECO round put on a slow wire
-``flat-timing``          ``checks/flat_timing.py``: setup at SS -58.2 ps in func (0.0 ps in shift and capture),
-                         hold at FF -6.4 ps in capture (+2.3 ps in func, +14.2 ps in shift)
+``flat-timing``          ``checks/flat_timing.py``: setup at SS -34.5 ps in func (0.0 ps in shift and capture)
+                         at the header registers behind the inputs of ``u_tile_3`` and ``u_tile_7``: the top's
+                         ``OAI22x1`` drives the tile pin at 185 ps of slew, and the tile's first hold buffer
+                         then takes 75.6 ps, which the tile's Liberty view does not show; hold met at FF in every
+                         mode (+2.0 ps func, +6.0 ps shift, +1.5 ps capture)
 ``clock-tree-top``       ``checks/clock_tree.py``: each tile's port registers and the top registers beside them
-                         spread 29.6 to 73.1 ps at SS and 21.6 to 56.7 ps at FF (0 of 8 tiles within 20 ps)
-                         against 20 ps, with the tile means within 12.3 ps of the top's at SS
+                         spread 13.8 to 50.7 ps at SS and 14.0 to 35.6 ps at FF (2 of 8 tiles within 20 ps at
+                         each corner) against 20 ps
 ======================== =====================================================================================

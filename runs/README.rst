@@ -27,8 +27,26 @@ top pass 3, run K    routed, GDS    -31.6    -72.2      -0.6     40 (30 rounds) 
 top pass 4, run L    placed         0.0      0          +14.0 *  309             -         -          top_pass4/
 top pass 4, run L    global route   -288.6   -1,009.0   -9.1     26 (30 rounds)  -         6,184.6    top_pass4/
 top pass 4, run L    routed, GDS    -58.2    -166.4     +5.1     26 (30 rounds)  0         6,194.2    top_pass4/
+top pass 5, run M    global route   -49.8    -252.3     +2.8     25 (30 rounds)  -         6,142.2    top_pass5/
+top pass 5, run M    signed off     0.0      0          +6.0     25 (30 rounds)  0         6,163.5    top_pass5/
 ==================== ============== ======== ========== ======== =============== ========= ========== ==============
 
 \* with ideal clocks, before the clock tree. The tile's pass 1 figures are sign-off's, on the routed and extracted
 tile in every mode (tile-func); its DRC column is the router's marker count, and the kit deck's drc and lvs passed
 in the shift variant's run.
+
+New-user check
+--------------
+
+From a fresh clone of commit ``742f21b`` into an empty folder, with ``build`` linked to an empty folder and an empty
+``HOME``, on the build machine (``env -i PATH=... HOME= PYTHON_EXE=... FLOW_HOME=... PDK_ROOT=...``):
+
+======================================= ========== =========
+Command (as the README gives it)        Result     Time
+======================================= ========== =========
+``SIGNOFF_JOBS=6 make ci``              pass       617 s
+``make tile-place`` (after ``make ci``) pass       28 s
+======================================= ========== =========
+
+The README's other build commands (``make tile-final`` onwards) were not run from a fresh clone; they take hours,
+and ``make signoff`` from an empty build folder is still to be run.

@@ -83,3 +83,76 @@ clock-pin ECO (5_6_clock) added after sign-off's first pair of runs on this data
 final                     42,027 cells with taps, 6,260.5 um2; GDS merged with the tile
                           (``mce_top_run_m_routed.png``)
 ========================= ====================================================================================
+
+Sign-off of run M
+-----------------
+
+``signoff run signoff/mce_top.toml -D variant=func|shift --record -j 7`` on the final database, after the tile's
+own runs of tile pass 2 (SIGNOFF PASS, 27 checks each). A first pair of runs on the hold stage's database (before
+the clock-pin ECO) ended SIGNOFF FAIL in func: slack and electrical failed only because their pending rows were
+stale (nothing failed under them), and clocks was open on one clock pin at 73.3 ps of slew at TT; the port-register
+skew passed there. The shift run of that pair was stopped. These figures come from the second pair.
+
+=============================== ======================================================================
+Check                           Result (func and shift variants)
+=============================== ======================================================================
+verdict                         SIGNOFF PASS, 31 checks passed each; not applicable: frozen, antenna,
+                                record
+slack                           setup 0.0 ps at SS, hold +6.0 ps at FF (+15.9 ps at TT, +20.8 ps at
+                                SS), in func, shift and capture
+clocks                          port-register skew in func 15.0 ps at SS, 13.4 ps at TT, 18.0 ps at
+                                FF against 44.4 ps (mean 476.3 ps at SS over 2,228 port registers);
+                                33.9 ps in capture against 250 ps; clock-pin slew within 60 ps at TT
+electrical                      no pin over Liberty's slew, capacitance or the SDC's limits
+power                           65.1 mW func (tiles 32.8 mW), 35.1 mW shift
+ir                              func 1.38% VDD (9.65 mV) and 1.59% VSS (11.1 mV); shift 0.68% VDD
+                                (4.79 mV) and 0.62% VSS (4.35 mV); limit 1.8%
+                                (``mce_top_run_m_ir_*.png``, flow/common/ir_map.py)
+drc, lvs, equiv, rtl, gatesim   pass
+bench, coverage, mutants,       pass
+faults
+=============================== ======================================================================
+
+Project checks on run M
+-----------------------
+
+``make -k check-floorplan-top check-vt check-reset-sim check-scan-tile check-scan-top check-capture-tile
+check-capture-top`` on the final netlists, then ``make -k check-clock check-flat CHECK_THREADS=4`` on the sign-off
+outputs of the func variant.
+
+===================== =========================================================================================
+Check                 Result
+===================== =========================================================================================
+floorplan top         pass: 32 chains of 1,170 to 1,172 flops, first and last top flop at most 20.4 um from its
+                      port, 0 of 56 phase-group crossings without a lockup latch
+vt_share              pass: top SLVT 9.6% of 38,701 cells, hold buffers 5.38% of 6,163.5 um2 (all modes
+                      together); tile unchanged (16.2%, 3.29%)
+reset_sim             pass at both levels, RTL and netlist (0 unknown control outputs after reset)
+scan_shift top        pass: 37,475 of 37,475 flops on the chains, 32 chains, 2,360 shift cycles at 5.0 ns
+scan_capture top      see the README of the repository for its result on run M
+clock_tree tile       pass
+clock_tree top        miss: spread 13.8 to 50.7 ps at SS and 14.0 to 35.6 ps at FF against 20 ps; 2 of 8 tiles
+                      within it at each corner (run L: 29.6 to 73.1 ps and 0 of 8). The tile means lie from
+                      22.7 ps before to 6.2 ps after the top's at SS
+flat_timing           miss: setup at SS -34.5 ps in func, 0.0 ps in shift and capture; hold at FF +2.0 ps func,
+                      +6.0 ps shift, +1.5 ps capture (run L: -6.4 ps in capture)
+===================== =========================================================================================
+
+The flat setup miss is at the header registers behind the inputs of ``u_tile_3`` and ``u_tile_7`` (row 3). On the
+worst path (``u_ingress.u_buffer_1.head_data[129]`` to ``u_tile_3/header[129]``) the top's ``OAI22x1`` in the
+link select drives the tile's pin at 185 ps of slew, and the tile's first hold buffer then takes 75.6 ps; the
+tile's clock at that register is also 12.9 ps ahead of the top's registers' mean. Sign-off times the tile by its
+Liberty view, written with an ideal input slew, and met this path; flat timing, which reads the tile's own cells
+and wires, does not.
+
+Next
+----
+
+- The tile's timing views with an input transition on their data inputs (the view-accuracy self-test points the
+  same way), so that the top's repair sees the slow tile inputs; or the drivers of the tiles' inputs sized for
+  slew at placement.
+- The clock-tree spread at the tile boundary: after run M the late end is the top's own clock-gated trees beside
+  each tile, which spread by up to about 35 ps, and each tile's pin moves in steps of a buffer. This item has had
+  four attempts (runs K, L and M and a re-parenting trial on run L) and is left open with its cause.
+- ``make signoff`` from an empty build folder at the flow of run M, which starts from synthesis (run M started
+  from run L's placement).
