@@ -129,7 +129,8 @@ vt_share              pass: top SLVT 9.6% of 38,701 cells, hold buffers 5.38% of
                       together); tile unchanged (16.2%, 3.29%)
 reset_sim             pass at both levels, RTL and netlist (0 unknown control outputs after reset)
 scan_shift top        pass: 37,475 of 37,475 flops on the chains, 32 chains, 2,360 shift cycles at 5.0 ns
-scan_capture top      see the README of the repository for its result on run M
+scan_capture top      pass: every flop of every phase group loaded, 20 of 20 head flops ahead of group 2 and 3
+                      tiles unloaded
 clock_tree tile       pass
 clock_tree top        miss: spread 13.8 to 50.7 ps at SS and 14.0 to 35.6 ps at FF against 20 ps; 2 of 8 tiles
                       within it at each corner (run L: 29.6 to 73.1 ps and 0 of 8). The tile means lie from

@@ -12,7 +12,7 @@ Both levels are signed off by the sign-off command: the tile (SIGNOFF PASS in fu
 
 - Tile: routed to GDS with its ECO stage (tile pass 2, rebuilt on this machine from committed files with the same cell area, 2,609.8 um2). Both sign-off variants end SIGNOFF PASS (27 checks passed each, `build/signoff/mce_tile-func` and `mce_tile-shift`).
 - Top: run M (top pass 5) reran the top from its clock tree on run L's placement (top pass 4; placement's only script change since was a comment) with the flow of commit `b5c8685`: the ungated registers' tree matched to the rest at its root and its late leaves fed from nearby, slew and setup repaired on the extracted wires in the hold stage, tile-output captures held with 10 ps more, and a clock-pin ECO stage. `signoff run signoff/mce_top.toml -D variant=func|shift --record -j 7` ends SIGNOFF PASS in both variants: setup 0.0 ps at SS, hold +6.0 ps at FF in every mode, port-register skew 15.0 ps at SS in func against 44.4 ps (the largest in any mode, 33.9 ps in capture, against 250 ps), no pin over the slew limit, DRC, LVS, equiv, rtl, gatesim, mutants, faults, power and IR drop pass (IR 1.38% VDD and 1.59% VSS functional, 0.68% and 0.62% shift, against 1.8%).
-- Project checks on run M: floorplan (chain ends within 20.4 um, 32 chains of 1,170 to 1,172), Vt share and hold buffers (top SLVT 9.6%, hold buffers 5.38%), reset simulation and scan shift at both levels pass (the tile's scan checks are tile pass 2's, since the tile is unchanged); scan load, capture and unload of the top is in the table below; flat timing and the top's clock-tree spread miss and stand in `signoff/pending`.
+- Project checks on run M: floorplan (chain ends within 20.4 um, 32 chains of 1,170 to 1,172), Vt share and hold buffers (top SLVT 9.6%, hold buffers 5.38%), reset simulation, scan shift and scan load, capture and unload pass (the tile's are rerun on its unchanged netlist); flat timing and the top's clock-tree spread miss and stand in `signoff/pending`.
 - Hand-off: `make handoff` built and validated every view of both levels from run L's final databases at commit `7e5edb2` (17 tile views and 16 top views, listed in the integration notes). The views have not been built again from run M. `checks/view_accuracy.py` has not run on the design yet, so the accuracy of the Liberty views is not stated.
 - Not done: `make signoff` from an empty build folder (about 6 hours), `signoff run --release`, release 1.0.
 
@@ -49,7 +49,7 @@ The figures below come from the runs named in the last column, recorded in runs/
 | Slew at SS | 320 ps | tile: worst 293.5 ps | tile pass 2, sign-off |
 | Scan chains | balanced within 5% | tile 4 chains of 946 to 947 flops; top 32 chains of 1,170 to 1,172 with 64 lockup latches, first and last top flop at most 20.4 um from its port | `checks/floorplan.py`, top pass 5 run M |
 | Scan shift through every chain | pattern carried | tile routed netlist: pass (4 chains); routed top with routed tiles: pass (32 chains, 37,475 flops, 2,360 shift cycles) | `checks/scan_shift.py`, top pass 5 run M |
-| Scan load, capture and unload | every captured bit unloaded | tile routed: pass; routed top with routed tiles: pass (every flop of every phase group loaded, 20 of 20 head flops ahead of group 2 and 3 tiles unloaded) | `checks/scan_capture.py`, top pass 3 run K |
+| Scan load, capture and unload | every captured bit unloaded | tile routed: pass; routed top with routed tiles: pass (every flop of every phase group loaded, 20 of 20 head flops ahead of group 2 and 3 tiles unloaded) | `checks/scan_capture.py`, top pass 5 run M |
 | Line and branch coverage | 90% | 100% and 100% at both levels | `signoff run --only coverage`, in CI |
 | Mutants caught | 26 of 30 and 14 of 20 control | top 29/30 and 19/20, tile 30/30 and 18/20 | `signoff run --only mutants`; top also in run K's whole runs |
 
