@@ -10,14 +10,15 @@ include checks/checks.mk
 include flow/handoff.mk
 
 .PHONY: help ci ci-model ci-signoff-tile ci-signoff-top ci-flow ci-early-tile ci-early-top signoff signoff-tile \
-  signoff-top signoff-checks
+  signoff-top signoff-top-build signoff-checks
 
 help:
 	@echo "make ci           checks of every landing (model, bench, coverage, mutants, tile placement, early sign-off)"
 	@echo "make tile-place   tile through detailed placement; tile-abstract writes its views"
 	@echo "make top-place    top through detailed placement, with the tile's views"
 	@echo "make check-...    the project's own checks (see doc/checks.rst)"
-	@echo "make signoff      both levels to GDS, the sign-off command on every variant, and the own checks"
+	@echo "make signoff      both levels to GDS, the sign-off command on every variant, and the own checks (make -j2 signoff"
+	@echo "                  runs the tile's sign-off beside the top's flow)"
 
 # Checks of every landing
 ci: ci-model ci-signoff-tile ci-signoff-top ci-flow ci-early-tile ci-early-top
@@ -52,10 +53,17 @@ signoff-tile: tile-final tile-abstract
 	  signoff run signoff/mce_tile.toml -D variant=$$variant -j $(SIGNOFF_JOBS) --out build/signoff/mce_tile-$$variant || status=1; \
 	done; exit $$status
 
-signoff-top: signoff-tile top-final top-bumps
-	status=0; for variant in $(SIGNOFF_VARIANTS); do \
-	  signoff run signoff/mce_top.toml -D variant=$$variant -j $(SIGNOFF_JOBS) --out build/signoff/mce_top-$$variant || status=1; \
-	done; exit $$status
+# The top's variants run side by side, each with its log beside its folder; the tile's run one after the other
+# while the top's flow runs (make -j2 signoff)
+signoff-top-build: tile-final tile-abstract
+	$(MAKE) --no-print-directory top-final top-bumps
+
+signoff-top: signoff-tile signoff-top-build
+	mkdir -p build/signoff; status=0; pids=; for variant in $(SIGNOFF_VARIANTS); do \
+	  signoff run signoff/mce_top.toml -D variant=$$variant -j $(SIGNOFF_JOBS) --out build/signoff/mce_top-$$variant \
+	    > build/signoff/mce_top-$$variant.log 2>&1 & pids="$$pids $$!"; \
+	done; for pid in $$pids; do wait $$pid || status=1; done; \
+	for variant in $(SIGNOFF_VARIANTS); do tail -5 build/signoff/mce_top-$$variant.log; done; exit $$status
 
 signoff-checks:
 	$(MAKE) -k check-floorplan-top check-vt check-reset-sim check-scan-tile check-scan-top check-capture-tile check-capture-top \

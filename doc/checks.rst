@@ -257,8 +257,10 @@ and pin. Port budgets count from the ideal clock edge in all three sessions, so 
 and these slacks are not sign-off's. Every session reads the committed SDC of the mode, with ``set_driving_cell``
 on every input.
 
-The views are written with ideal input and clock transitions, since the constraints for them have no driving
-cells. Their setup and hold checks at inputs are single values, and their clock-to-output arcs take the latest
+The views are written with an ideal clock transition, since the constraints for them have no driving cells. The
+tile's slow and typical views time its data inputs at the boundary's input slew of 100 ps, and its fast view at an
+ideal edge; every data input carries that 100 ps as its ``max_transition`` (Specification, Timing budgets).
+Their setup and hold checks at inputs are single values, and their clock-to-output arcs take the latest
 path, also for hold. The self-test case shows both kinds of error: with a D pin at 54.5 ps of slew, the good
 tile view reads 20.3 ps optimistic in setup at SS, and a driven clock port made the good views of both levels
 read 13 to 17 ps optimistic.

@@ -572,6 +572,12 @@ inputs                 arrive up to 500 ps after the clock, because they come fr
                        the output register and the buffer entries, about 5 gate levels and 60 loads, and the
                        placed tile meets that budget (tile trial run, +33 ps on this path)
 outputs                leave within 250 ps of the clock, because the merge register is within 20 um
+input slew             at most 100 ps at every data input. The tile's Liberty views carry it as each data
+                       input's ``max_transition``, so that the top's repair and sign-off hold it; the slow and
+                       typical views time the inputs at 100 ps (the latest arrival inside the tile), the fast
+                       view at an ideal edge (the earliest). Top pass 5 (run M) drove two tile inputs at 185 ps
+                       from the top's gates while the views assumed an ideal edge, and flat timing then read
+                       -34.5 ps of setup at SS that the top's own timing did not show
 clock                  the top's tree delivers each tile's clock pin early by the clock arrival at the tile's
                        port registers (its mean, measured on the tile's extracted wires), against the mean
                        arrival at the top registers that drive or capture that tile's pins, so that those

@@ -86,12 +86,14 @@ if {$mode eq "func"} {
       }
     }
   }
-  # Pins over 290 ps against the limit of 320 ps, and the cells that drive them
+  # Pins over 290 ps against the limit of 320 ps, tile inputs over their own limit of 100 ps (the tile views'
+  # max_transition), and the cells that drive them
   proc slow_pins {file} {
     report_check_types -max_slew -violators > $file
     set pins {}
     foreach line [split [read [set channel [open $file]]] "\n"] {
-      if {[regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+\S+\s+\(VIOLATED\)} $line -> name slew] && $slew > 290} {
+      if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+\S+\s+\(VIOLATED\)} $line -> name limit slew] &&
+          ($slew > 290 || $limit < 290)} {
         lappend pins $name
       }
     }
