@@ -21,7 +21,7 @@ help:
 	@echo "                  runs the tile's sign-off beside the top's flow)"
 
 # Checks of every landing
-ci: ci-model ci-signoff-tile ci-signoff-top ci-flow ci-early-tile ci-early-top
+ci: ci-model ci-signoff-tile ci-signoff-top ci-flow ci-early-tile ci-early-top check-counter
 
 ci-model:
 	python3 model/test_mce_model.py

@@ -12,7 +12,7 @@ CHECK_TOP_RUN ?= build/signoff/mce_top-func
 CHECK_HANDOFF ?= build/handoff
 
 .PHONY: check-floorplan-tile check-floorplan-top check-vt check-reset-sim check-scan-tile check-scan-top \
-  check-capture-tile check-capture-top check-clock check-flat check-views check-selftest
+  check-capture-tile check-capture-top check-clock check-flat check-views check-selftest check-counter
 
 # Floorplan and scan targets on the tile's global placement, where the chains are not stitched yet
 check-floorplan-tile: build/mce_tile/3_gpl.odb
@@ -61,3 +61,7 @@ check-views:
 
 check-selftest:
 	python3 checks/selftest.py
+
+# The statistics counters' wrap and clear, proved on the RTL
+check-counter:
+	python3 checks/counter_proof.py

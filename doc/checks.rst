@@ -33,6 +33,7 @@ check-flat           ``checks/flat_timing.py``        ``CHECK_TILE_RUN`` and ``C
 check-views          ``checks/view_accuracy.py``      ``CHECK_HANDOFF`` (``build/handoff``), the views that
                                                       ``make handoff`` writes
 check-selftest       ``checks/selftest.py``           the bad inputs in ``tests/cases/checks/``
+check-counter        ``checks/counter_proof.py``      ``rtl/top/mce_event_counter.sv`` (CI)
 ==================== ================================ ===================================================
 
 The scripts on OpenDB run under ``openroad -python``, the others under ``python3``. Work files go to
@@ -284,6 +285,8 @@ floorplan    the top after global placement with tile E0 turned away   E0's pins
              (``plant_top_faults.py``)
 chains       a chain from the top into a group 1 tile and back,        both crossings found, none with
              without and with its lockup latches                       the latches
+counter      an event counter that saturates at 2^32 - 1               the wrap proof at step widths 1
+             (``counter_saturating.sv``)                               and 4 (the covers must pass)
 vt_share     a netlist of 80% SLVT cells with two ``hold`` buffers     SLVT share, hold buffers
 reset_sim    a tile whose ``out_valid`` register has no reset          unknown control outputs after reset
 scan_shift   a tile netlist whose chain 2 has a flop with SE tied low  chain 2 (chains 0, 1 and 3 must
@@ -474,10 +477,19 @@ and the properties below are checked at the ports instead:
   (see the faults below).
 - A drop of ``qm*_ready`` is aimed at grant cycles by the sweep above, not placed on a probed grant.
 
-The statistics counters are 32 bits wide and wrap (Interface, Register port), but no run takes one across
+The statistics counters are 32 bits wide and wrap (Interface, Register port), but no simulation takes one across
 2^32. The interface can only clear a counter, and 2^32 copies on one link take 3.8 s of ``clk_core``, more than
 10 hours of simulation at the bench's speed (25,000 to 100,000 cycles per second in these runs). The largest
-count in any run is below 2^15, so bits 15 to 31 of each counter and of ``reg_rdata`` are read only as 0.
+count in any run is below 2^15, so bits 15 to 31 of each counter and of ``reg_rdata`` are read only as 0 in
+simulation.
+
+``checks/counter_proof.py`` (``make check-counter``, part of ``make ci``) proves the counter itself with
+SymbiYosys: for each step width that ``mce_statistics`` uses (1 and 4), the harness ``checks/formal/counter_wrap.sv``
+asserts by k-induction that the next count is the 33-bit sum of count and step taken modulo 2^32, or zero after a
+reset or a clear, from any starting state; a cover shows the wrap reachable and another a count with bits 15 to 31
+all set. The self-test gives it a counter that saturates at 2^32 - 1 (``counter_saturating.sv``), and both proofs
+fail. The proof covers ``mce_event_counter`` alone: the path from a counter's bits 15 to 31 through the register
+read multiplexer to ``reg_rdata`` is still not exercised with a 1 by any run or proof.
 
 The simulator of the sign-off bench (Verilator) has two states, so the X and Z arm of the ``scan_en`` checks
 cannot fire in sign-off. The checks are written for a four-state simulator as well.
