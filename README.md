@@ -70,7 +70,7 @@ The RTL is frozen at commit `36fa845`. Its change was called for by the setup re
 ## Required tools
 
 - `signoff`, the machine's sign-off command (version 1.6d). Only its SIGNOFF PASS signs the design off.
-- OpenROAD and OpenSTA, Yosys with `read_slang`, Verilator, Icarus Verilog and KLayout, as installed on the build machine, with the ASAP7 platform of the flow scripts in `$FLOW_HOME/platforms/asap7`.
+- OpenROAD and OpenSTA, Yosys with `read_slang`, SymbiYosys with Yices (the counter proof), Verilator, Icarus Verilog and KLayout, as installed on the build machine, with the ASAP7 platform of the flow scripts in `$FLOW_HOME/platforms/asap7`.
 - Python 3 (standard library only) and GNU Make.
 
 ## Test command
