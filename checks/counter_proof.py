@@ -1,4 +1,4 @@
-# Statistics counters: a proof that each counter wraps modulo 2^32 and clears, for every step width in use
+# Counter wrap proof
 
 import argparse
 import os
@@ -27,7 +27,7 @@ for path in (harness, rtl):
     if not path.is_file():
         check.cannot_run(f"{path} does not exist")
 
-# The step widths that mce_statistics gives its counters
+# Find the step widths in use
 statistics = (ROOT / "rtl" / "top" / "mce_statistics.sv").read_text()
 widths = sorted({int(width) for width in re.findall(r"mce_event_counter\s*#\(\s*\.STEP_BITS\s*\((\d+)\)", statistics)})
 if not widths:

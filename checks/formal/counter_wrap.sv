@@ -1,6 +1,4 @@
-// Proof harness for the statistics counters (Interface, Register port: "The counters are 32 bits wide and wrap.
-// Any write to a counter (W0) clears it."). The counter starts in any state, so the proof and the cover reach
-// the top of the range without 2^32 cycles of counting.
+// Counter wrap proof
 
 module counter_wrap_proof #(
   parameter STEP_BITS = 1
@@ -23,7 +21,8 @@ module counter_wrap_proof #(
     .count   (count)
   );
 
-  // The next count, worked out in 33 bits: the sum modulo 2^32, or zero after a reset or a clear
+  // Expect the 33-bit sum modulo 2^32, or zero after a reset or a clear. The counter starts in any state, so
+  // the proof and the covers reach the top of the range without 2^32 cycles of counting.
   wire [32:0] sum = {1'b0, count} + {{(33 - STEP_BITS){1'b0}}, step};
   reg         past_valid = 1'b0;
   reg  [31:0] expected;
@@ -38,7 +37,7 @@ module counter_wrap_proof #(
     end
   end
 
-  // The wrap is reachable, and so is a count with every one of bits 15 to 31 set
+  // Reach the wrap and a count with bits 15 to 31 set
   always @(posedge clk) begin
     if (reset_n && !clear) begin
       cover (sum[32]);

@@ -1,4 +1,4 @@
-// Bad input for checks/counter_proof.py: an event counter that stops at its largest value instead of wrapping
+// Saturating event counter
 
 module mce_event_counter #(
   parameter int STEP_BITS = 1
