@@ -528,6 +528,42 @@ Mutant Change                             Why no output can change
                                           ``held_data`` is therefore the same in the two cycles.
 ====== ================================== ==================================================================
 
+The tile's mutants check, ``signoff run signoff/mce_tile.toml --only bench,mutants`` on the tile RTL of commit b7dc2bc,
+left two mutants of the control draw alive with the earlier tile testbench: 30 of 30 caught over all modules and 18
+of 20 in control logic. Neither is equivalent. Each changes ``out_copy`` after a reset while ``out_valid`` is still
+low, and the mutants check counts an output in every cycle, valid or not:
+
+====== ======================================== ===================================================================
+Mutant Change                                   What differs at the ports
+====== ======================================== ===================================================================
+90     ``pick_last`` loads in every cycle, not  The head pointer returns to slot 0 on the first reset edge, so
+       only on a pick (``mce_copy_scheduler``)  ``pick_last`` then takes the last flag that slot 0's remaining
+                                                ports give. The copy register and the output register reload
+                                                from it during the reset, so ``out_copy[3]`` differs after the
+                                                reset whenever slot 0 and the last pick disagree.
+100    ``rst_n`` stuck at 1 in the enable of    The input register keeps the last delivered header through the
+       the input register's clock gate          reset instead of reloading from ``in_header`` and
+       (``mce_tile``)                           ``in_sideband``. The slots, the copy register and the output
+                                                register reload from it, so after the reset ``out_copy[271:24]``
+                                                carries that header's sideband and route.
+====== ======================================== ===================================================================
+
+The tile testbench's ``+test=resets`` now ends with a part that catches both. It resets the tile with
+``out_grant`` held low, sends a one-copy header and then a sixteen-copy header, and waits until picking stops for
+want of tokens, after 9 picks (8 buffer entries and the output register). The one-copy header then lies finished in
+slot 0, and the last pick was copy 7 of the other header, which is not its last. The tile is reset for 11 edges
+with ``in_header`` and ``in_sideband`` at zero. For the 8 edges after the reset, ``out_valid`` must be low and
+``out_copy`` must read zero in bits 271:16 and the descriptor of that copy in bits 15:0 (port 7, length 29, no
+flags). In the same command with this part added, mutant 90 fails with ``resets: out_copy 0...071d8 after a
+reset, expected 0...071d0`` (the last-copy flag set) and mutant 100 with the earlier header's sideband and route in
+bits 271:24. With no mutant on, every run of both testbenches passed, and the check caught 30 of 30 over all
+modules and 20 of 20 in control logic.
+
+Note that this part checks ``out_copy`` while ``out_valid`` is low, where Interface, Tile boundary defines no
+value. It holds the RTL to its own behaviour there: every gated register reloads during a reset, and the pick
+register, which has no reset, keeps its last pick. A change that keeps every rule of the interface, such as a
+reset on the pick register, will fail this part, and its expected value must then be changed with the RTL.
+
 Faults that show the checks failing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -167,6 +167,7 @@ module mce_tile_tb;
   int source_left;
   int valid_percent;
   int next_sideband;
+  bit idle_inputs_zero;
 
   // Grant patterns
   localparam int GRANT_LOW = 0;
@@ -418,6 +419,9 @@ module mce_tile_tb;
       next_sideband++;
       credits--;
       source_left--;
+    end else if (idle_inputs_zero) begin
+      in_header = '0;
+      in_sideband = '0;
     end else begin
       in_header = random256();
       in_sideband = 16'(random32());
@@ -649,6 +653,48 @@ module mce_tile_tb;
     report("random");
   endtask
 
+  // Output register after a reset, with the tile stalled on its tokens
+  task automatic check_reset_output();
+    int single;
+    int full;
+    logic [COPY_BITS-1:0] last_pick;
+    logic [COPY_BITS-1:0] expected;
+    single = set_start(SET_SINGLE);
+    full = set_start(SET_FULL);
+    if (copy_count(single) != 1 || copy_count(full) <= COPY_BUFFER_ENTRIES)
+      fail("resets: vector sets do not start with a one-copy and a sixteen-copy header");
+
+    // Stall a sixteen-copy header in slot 1 behind a finished one-copy header in slot 0
+    grant_mode = GRANT_LOW;
+    reset_tile(RESET_EDGES_MINIMUM);
+    send(SET_SINGLE, 1, 1, 100);
+    while (source_left > 0) @(posedge clk);
+    send(SET_FULL, 1, 1, 100);
+    wait_edges(40);
+    if (delivered - finished != 2 || credited != finished + 1)
+      fail($sformatf("resets: %0d headers held and %0d credits back before the output check, expected 2 and 1",
+                     delivered - finished, credited - finished));
+
+    // Reset with the header inputs at zero
+    // The gated registers reload during the reset, so route and sideband must
+    // read zero. The pick register has no reset, so the descriptor must stay
+    // that of the last pick, the stalled header's copy COPY_BUFFER_ENTRIES - 1.
+    idle_inputs_zero = 1;
+    reset_tile(RESET_EDGES_MINIMUM);
+    last_pick = expected_copy(full, COPY_BUFFER_ENTRIES - 1);
+    expected = '0;
+    expected[15:0] = last_pick[15:0];
+    if (!failed) $display("resets: output register after a reset with the tile stalled, descriptor %04x expected", expected[15:0]);
+    repeat (8) begin
+      @(negedge clk);
+      if (out_valid) fail("resets: out_valid high after a reset with no header sent");
+      if (out_copy != expected)
+        fail($sformatf("resets: out_copy %h after a reset, expected %h", out_copy, expected));
+    end
+    idle_inputs_zero = 0;
+    grant_mode = GRANT_HIGH;
+  endtask
+
   task automatic run_resets();
     for (int i = 0; i < 12; i++) begin
       int length;
@@ -685,6 +731,8 @@ module mce_tile_tb;
       source_left = 0;
       wait_drained(4000, "after a short reset");
     end
+
+    check_reset_output();
 
     // Reset with nothing in flight, then one header alone
     reset_tile(RESET_EDGES_MINIMUM);
@@ -738,6 +786,7 @@ module mce_tile_tb;
     source_left = 0;
     valid_percent = 100;
     next_sideband = 1;
+    idle_inputs_zero = 0;
     grant_mode = GRANT_LOW;
     grant_percent = 100;
     grant_period = 4;
