@@ -48,7 +48,7 @@ top_run = mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports && $(1) > $(TOP_BUILD)
 TOP_OPENROAD := openroad -no_init -no_splash -exit -threads $(TOP_THREADS)
 TOP_PYTHON_OPENROAD := openroad -python -no_splash -exit -threads $(TOP_THREADS)
 
-.PHONY: top-force top-synth top-floorplan top-place top-bumps top-stub top-cts top-grt top-route top-eco top-eco2 top-hold top-clock top-final top-ports
+.PHONY: top-force top-synth top-floorplan top-place top-bumps top-stub top-cts top-grt top-route top-eco top-eco2 top-hold top-clock top-touch top-final top-ports
 
 # Provisional tile views
 $(TOP_BUILD)/tile_stub/mce_tile_stub.lef $(TOP_BUILD)/tile_stub/mce_tile_stub_slow.lib $(TOP_BUILD)/tile_stub/mce_tile_stub_fast.lib &: \
@@ -267,8 +267,35 @@ $(TOP_BUILD)/5_6_clock.odb: $(TOP_BUILD)/5_6_clock.stamp
 	@grep -ahE '^hold_judge:' $(TOP_BUILD)/logs/5_6_clock_judge_*.log
 top-clock: $(TOP_BUILD)/5_6_clock.odb
 
+# 5 hold touch-up on the clock-pin ECO's extraction: a clock buffer put beside a register delays its capture, which
+# the clock-pin ECO's own estimate does not show (clean run: -8.1 ps at FF on its extracted wires). Hold is repaired
+# in the functional mode, whose clocks reach every top register, the nets of the last route's markers are routed
+# again with the changed nets, and every mode is timed on a new extraction.
+$(TOP_BUILD)/5_7_hold.stamp: $(TOP_BUILD)/5_6_clock.odb $(TOP_MODE_SDCS) $(TOP_CORNER_SCRIPTS) $(TOP_SCRIPTS)/extract.tcl \
+    $(TOP_SCRIPTS)/eco_hold.tcl $(TOP_SCRIPTS)/clear_markers.tcl $(TOP_SCRIPTS)/eco2_route.tcl $(TOP_SCRIPTS)/hold_judge.tcl top-force
+	@$(STAMP) $@ $(filter-out top-force,$^) $(TOP_TILE_VIEWS) -- $(TOP_HOLD_ECO_MARGIN) $(TOP_LAYER_ADJUSTMENTS) $(TOP_SETUP_MARGIN)
+$(TOP_BUILD)/5_7_hold.odb: $(TOP_BUILD)/5_7_hold.stamp
+	@$(call top_run,env TOP_SPEF=$(TOP_BUILD)/5_6_clock.spef TOP_OUT_DB=$(TOP_BUILD)/5_7_hold_place.odb $(call top_open,$(TOP_BUILD)/5_6_clock.odb,func) $(TOP_SCRIPTS)/eco_hold.tcl,5_7_hold_func)
+	@grep -ahE '^(eco_hold|hold):|^worst slack' $(TOP_BUILD)/logs/5_7_hold_func.log
+	@$(call top_run,env OPEN_DB=$(TOP_BUILD)/5_7_hold_place.odb TOP_ECO_MARKERS=$(TOP_BUILD)/reports/5_6_clock_drc.rpt $(TOP_OPENROAD) $(TOP_SCRIPTS)/clear_markers.tcl,5_7_hold_markers)
+	@grep -ah '^clear_markers:' $(TOP_BUILD)/logs/5_7_hold_markers.log
+	@# A route that stops at a pin without access (DRT-1231) runs again with that pin's net unrouted too
+	@no_access=; for attempt in 1 2 3 4 5; do \
+	  if env TOP_ECO_STAGE=5_7_hold TOP_ECO_NO_ACCESS="$$no_access" $(TOP_OPENROAD) $(TOP_SCRIPTS)/eco2_route.tcl \
+	    > $(TOP_BUILD)/logs/5_7_hold_route.log 2>&1; then break; fi; \
+	  pins=$$(grep -aoE 'DRT-1231\] Pin [^ ]+' $(TOP_BUILD)/logs/5_7_hold_route.log | awk '{print $$3}' | sort -u); \
+	  if [ -z "$$pins" ] || [ $$attempt = 5 ]; then tail -30 $(TOP_BUILD)/logs/5_7_hold_route.log; exit 1; fi; \
+	  echo "eco_route: attempt $$attempt stopped at pins without access:" $$pins; \
+	  no_access="$$no_access $$pins"; \
+	done
+	@grep -ahE '^eco_route:' $(TOP_BUILD)/logs/5_7_hold_route.log
+	@$(call top_run,env OPEN_DB=$@ TOP_SPEF=$(TOP_BUILD)/5_7_hold.spef $(TOP_OPENROAD) $(TOP_SCRIPTS)/extract.tcl,5_7_hold_extract)
+	@for mode in $(TOP_MODES); do $(call top_run,env TOP_SPEF=$(TOP_BUILD)/5_7_hold.spef $(call top_open,$@,$$mode) $(TOP_SCRIPTS)/hold_judge.tcl,5_7_hold_judge_$$mode); done
+	@grep -ahE '^hold_judge:' $(TOP_BUILD)/logs/5_7_hold_judge_*.log
+top-touch: $(TOP_BUILD)/5_7_hold.odb
+
 # 6 fill, hand-off files, GDS with the tiles' layouts, picture
-$(TOP_BUILD)/6_final.stamp: $(TOP_BUILD)/5_6_clock.odb $(TOP_SCRIPTS)/final.tcl $(TOP_SCRIPTS)/gds.py top-force
+$(TOP_BUILD)/6_final.stamp: $(TOP_BUILD)/5_7_hold.odb $(TOP_SCRIPTS)/final.tcl $(TOP_SCRIPTS)/gds.py top-force
 	@$(STAMP) $@ $(filter-out top-force,$^) build/mce_tile/6_final.gds
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_final.stamp $(TOP_TYPICAL_LIBS)
 	@$(call top_run,$(TOP_OPENROAD) $(TOP_SCRIPTS)/final.tcl,6_final)
