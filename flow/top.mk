@@ -270,16 +270,17 @@ top-clock: $(TOP_BUILD)/5_6_clock.odb
 # 5 hold touch-up on the clock-pin ECO's extraction: a clock buffer put beside a register delays its capture, which
 # the clock-pin ECO's own estimate does not show (clean run: -8.1 ps at FF on its extracted wires). Hold is repaired
 # in capture mode, which times every top register on its functional clock and leaves out the functional mode's slew
-# repair, whose upsizing and splitting this stage does not need. The nets of the last route's markers are routed
-# again with the changed nets, and every mode is timed on a new extraction.
+# repair, whose upsizing and splitting this stage does not need. Clock buffers at row ends beside the tiles are moved
+# off them, the nets of the last route's markers are routed again with the changed nets, and every mode is timed on
+# a new extraction.
 $(TOP_BUILD)/5_7_hold.stamp: $(TOP_BUILD)/5_6_clock.odb $(TOP_MODE_SDCS) $(TOP_CORNER_SCRIPTS) $(TOP_SCRIPTS)/extract.tcl \
-    $(TOP_SCRIPTS)/eco_hold.tcl $(TOP_SCRIPTS)/clear_markers.tcl $(TOP_SCRIPTS)/eco2_route.tcl $(TOP_SCRIPTS)/hold_judge.tcl top-force
+    $(TOP_SCRIPTS)/eco_hold.tcl $(TOP_SCRIPTS)/eco_touch.tcl $(TOP_SCRIPTS)/eco2_route.tcl $(TOP_SCRIPTS)/hold_judge.tcl top-force
 	@$(STAMP) $@ $(filter-out top-force,$^) $(TOP_TILE_VIEWS) -- $(TOP_HOLD_ECO_MARGIN) $(TOP_LAYER_ADJUSTMENTS) $(TOP_SETUP_MARGIN)
 $(TOP_BUILD)/5_7_hold.odb: $(TOP_BUILD)/5_7_hold.stamp
 	@$(call top_run,env TOP_SPEF=$(TOP_BUILD)/5_6_clock.spef TOP_OUT_DB=$(TOP_BUILD)/5_7_hold_place.odb $(call top_open,$(TOP_BUILD)/5_6_clock.odb,capture) $(TOP_SCRIPTS)/eco_hold.tcl,5_7_hold_capture)
 	@grep -ahE '^(eco_hold|hold):|^worst slack' $(TOP_BUILD)/logs/5_7_hold_capture.log
-	@$(call top_run,env OPEN_DB=$(TOP_BUILD)/5_7_hold_place.odb TOP_ECO_MARKERS=$(TOP_BUILD)/reports/5_6_clock_drc.rpt $(TOP_OPENROAD) $(TOP_SCRIPTS)/clear_markers.tcl,5_7_hold_markers)
-	@grep -ah '^clear_markers:' $(TOP_BUILD)/logs/5_7_hold_markers.log
+	@$(call top_run,env OPEN_DB=$(TOP_BUILD)/5_7_hold_place.odb TOP_ECO_MARKERS=$(TOP_BUILD)/reports/5_6_clock_drc.rpt $(TOP_OPENROAD) $(TOP_SCRIPTS)/eco_touch.tcl,5_7_hold_touch)
+	@grep -ah '^eco_touch:' $(TOP_BUILD)/logs/5_7_hold_touch.log
 	@# A route that stops at a pin without access (DRT-1231) runs again with that pin's net unrouted too
 	@no_access=; for attempt in 1 2 3 4 5; do \
 	  if env TOP_ECO_STAGE=5_7_hold TOP_ECO_NO_ACCESS="$$no_access" $(TOP_OPENROAD) $(TOP_SCRIPTS)/eco2_route.tcl \
