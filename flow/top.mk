@@ -296,8 +296,30 @@ $(TOP_BUILD)/5_7_hold.odb: $(TOP_BUILD)/5_7_hold.stamp
 	@grep -ahE '^hold_judge:' $(TOP_BUILD)/logs/5_7_hold_judge_*.log
 top-touch: $(TOP_BUILD)/5_7_hold.odb
 
+# 5 hold repair once more on the touch-up's extraction, since the moved leaf buffers shift their registers' clocks
+# by a few ps (clean run: hold -1.5 ps at FF in capture mode after the move)
+$(TOP_BUILD)/5_8_hold.stamp: $(TOP_BUILD)/5_7_hold.odb $(TOP_MODE_SDCS) $(TOP_CORNER_SCRIPTS) $(TOP_SCRIPTS)/extract.tcl \
+    $(TOP_SCRIPTS)/eco_hold.tcl $(TOP_SCRIPTS)/eco2_route.tcl $(TOP_SCRIPTS)/hold_judge.tcl top-force
+	@$(STAMP) $@ $(filter-out top-force,$^) $(TOP_TILE_VIEWS) -- $(TOP_HOLD_ECO_MARGIN) $(TOP_LAYER_ADJUSTMENTS) $(TOP_SETUP_MARGIN)
+$(TOP_BUILD)/5_8_hold.odb: $(TOP_BUILD)/5_8_hold.stamp
+	@$(call top_run,env TOP_SPEF=$(TOP_BUILD)/5_7_hold.spef TOP_OUT_DB=$(TOP_BUILD)/5_8_hold_place.odb $(call top_open,$(TOP_BUILD)/5_7_hold.odb,capture) $(TOP_SCRIPTS)/eco_hold.tcl,5_8_hold_capture)
+	@grep -ahE '^(eco_hold|hold):|^worst slack' $(TOP_BUILD)/logs/5_8_hold_capture.log
+	@# A route that stops at a pin without access (DRT-1231) runs again with that pin's net unrouted too
+	@no_access=; for attempt in 1 2 3 4 5; do \
+	  if env TOP_ECO_STAGE=5_8_hold TOP_ECO_NO_ACCESS="$$no_access" $(TOP_OPENROAD) $(TOP_SCRIPTS)/eco2_route.tcl \
+	    > $(TOP_BUILD)/logs/5_8_hold_route.log 2>&1; then break; fi; \
+	  pins=$$(grep -aoE 'DRT-1231\] Pin [^ ]+' $(TOP_BUILD)/logs/5_8_hold_route.log | awk '{print $$3}' | sort -u); \
+	  if [ -z "$$pins" ] || [ $$attempt = 5 ]; then tail -30 $(TOP_BUILD)/logs/5_8_hold_route.log; exit 1; fi; \
+	  echo "eco_route: attempt $$attempt stopped at pins without access:" $$pins; \
+	  no_access="$$no_access $$pins"; \
+	done
+	@grep -ahE '^eco_route:' $(TOP_BUILD)/logs/5_8_hold_route.log
+	@$(call top_run,env OPEN_DB=$@ TOP_SPEF=$(TOP_BUILD)/5_8_hold.spef $(TOP_OPENROAD) $(TOP_SCRIPTS)/extract.tcl,5_8_hold_extract)
+	@for mode in $(TOP_MODES); do $(call top_run,env TOP_SPEF=$(TOP_BUILD)/5_8_hold.spef $(call top_open,$@,$$mode) $(TOP_SCRIPTS)/hold_judge.tcl,5_8_hold_judge_$$mode); done
+	@grep -ahE '^hold_judge:' $(TOP_BUILD)/logs/5_8_hold_judge_*.log
+
 # 6 fill, hand-off files, GDS with the tiles' layouts, picture
-$(TOP_BUILD)/6_final.stamp: $(TOP_BUILD)/5_7_hold.odb $(TOP_SCRIPTS)/final.tcl $(TOP_SCRIPTS)/gds.py top-force
+$(TOP_BUILD)/6_final.stamp: $(TOP_BUILD)/5_8_hold.odb $(TOP_SCRIPTS)/final.tcl $(TOP_SCRIPTS)/gds.py top-force
 	@$(STAMP) $@ $(filter-out top-force,$^) build/mce_tile/6_final.gds
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_final.stamp $(TOP_TYPICAL_LIBS)
 	@$(call top_run,$(TOP_OPENROAD) $(TOP_SCRIPTS)/final.tcl,6_final)

@@ -6,7 +6,7 @@ foreach lib [concat $::env(TOP_TYPICAL_LIBS) [file join [file dirname $::env(TOP
   read_liberty $lib
 }
 source $::env(ASAP7_PLATFORM)/liberty_suppressions.tcl
-read_db $build/5_7_hold.odb
+read_db $build/5_8_hold.odb
 source [file join [file dirname [info script]] measure.tcl]
 
 # Measure the routed cells before fill
