@@ -44,7 +44,7 @@ mce_top-func,bench_shift_window_from_ns,7745
 mce_top-func,bench_shift_window_to_ns,10245
 mce_top-func,bench_workload_window_from_ns,1000
 mce_top-func,bench_workload_window_to_ns,2776
-mce_top-func,cell_area_um2,6163.53
+mce_top-func,cell_area_um2,6355.92
 mce_top-func,core_area_um2,61961
 mce_top-func,die_area_um2,63084.5
 mce_top-func,excepted_endpoints,252
@@ -64,7 +64,7 @@ mce_top-shift,bench_shift_window_from_ns,7745
 mce_top-shift,bench_shift_window_to_ns,10245
 mce_top-shift,bench_workload_window_from_ns,1000
 mce_top-shift,bench_workload_window_to_ns,2776
-mce_top-shift,cell_area_um2,6163.53
+mce_top-shift,cell_area_um2,6355.92
 mce_top-shift,core_area_um2,61961
 mce_top-shift,die_area_um2,63084.5
 mce_top-shift,excepted_endpoints,252
