@@ -7,10 +7,10 @@ queue-manager links, the register port and the supply bumps above it. Its ports 
 the Interface document, and its budgets, floorplan and clocking in the Specification. These notes cover what you
 must do around the block.
 
-The tile is signed off (SIGNOFF PASS in both sign-off variants, tile pass 2, run C), and so is the top (SIGNOFF
-PASS in both variants, top pass 5, run M, 31 checks each). Open items below lists what the project's own checks
-still find open. The views of the Views section were built from run L (top pass 4) and have not been built again
-from run M; the placement, outline, pins and bumps of the two runs are the same.
+This is release 1.0 (commit ``49037bb``). Both levels are signed off: ``signoff run --release`` ends SIGNOFF PASS
+for the tile and for the top with its eight tiles, in both sign-off variants (run N, runs/release). Open items
+below lists what the project's own checks still find open. Every view of the Hand-off views section was built from the
+released databases.
 
 Placing the block
 -----------------
@@ -74,19 +74,18 @@ drop analysis gives.
 ======== ==== ================= ================================ ========================================
 Workload Rail Tile              Top                              Both levels at 1.25 times power, against 3%
 ======== ==== ================= ================================ ========================================
-func     VDD  0.52 mV, 0.074%   10.0 mV, 1.43%                   1.88%
-func     VSS  0.55 mV, 0.078%   11.3 mV, 1.61%                   2.11%
-shift    VDD  0.43 mV, 0.061%   4.79 mV, 0.68%                   0.93%
-shift    VSS  0.37 mV, 0.053%   4.36 mV, 0.62%                   0.84%
+func     VDD  0.52 mV, 0.074%   10.1 mV, 1.45%                   1.90%
+func     VSS  0.55 mV, 0.078%   10.3 mV, 1.47%                   1.93%
+shift    VDD  0.43 mV, 0.061%   4.86 mV, 0.69%                   0.95%
+shift    VSS  0.37 mV, 0.053%   4.48 mV, 0.64%                   0.87%
 ======== ==== ================= ================================ ========================================
 
-The last column is 1.25 times the sum of the two levels' drops. The tile's figures are sign-off's of tile pass 2,
-run C, at 4.10 mW (functional workload) and 1.97 mW (shift workload). The top's are sign-off's of
-top pass 4, run L, at 65.2 mW and 35.1 mW,
-which include the eight tiles. The functional workload is four full-width copies out in every cycle, and the
-shift workload an alternating pattern in every chain with all four phases running. The IR maps among the
-hand-off views show each rail with its bump pads (top) or supply pins (tile) and the worst node, drawn by
-``flow/common/ir_map.py`` from sign-off's voltage files.
+The last column is 1.25 times the sum of the two levels' drops. Every figure is sign-off's in clean run 2: the
+tile at 4.10 mW (functional workload) and 1.97 mW (shift workload), the top at 65.9 mW and 35.5 mW, which include
+the eight tiles. The functional workload is four full-width copies out in every cycle, and the shift workload an
+alternating pattern in every chain with all four phases running. The IR maps in runs/clean_run_2 show each rail
+with its bump pads (top) or supply pins (tile) and the worst node, drawn by ``flow/common/ir_map.py`` from
+sign-off's voltage files of that run.
 
 Clocks
 ------
@@ -121,7 +120,8 @@ Your test clock controller must:
 
 The top's tree delays ``clk_reg`` at its pin until its registers see the same arrival as those of ``clk_core``.
 The insertion delay from the ``clk_core`` pin to the top's port registers is
-476.3 ps at SS (the mean over the 2,228 port registers in sign-off of top pass 5, run M; run L's was 469.8 ps).
+474.2 ps at SS (the mean over the 2,228 port registers in sign-off of clean run 2; 361.0 ps at TT and 297.7 ps
+at FF).
 Balance your clock tree so that the registers at the other end of each link see their clock at that arrival,
 because the port budgets count from it (Port budgets below).
 
@@ -137,7 +137,7 @@ Shift and capture
 The 32 scan chains run from ``scan_in[i]`` to ``scan_out[i]``, and chain i passes through tile i / 4. Each chain
 is a head segment of top flops, an entry lockup latch, one of the tile's four chains, an exit lockup latch and a
 tail segment. A chain holds
-1,170 to 1,172 flops (top pass 4, run L), so one load takes 5.86 us at 200 MHz.
+1,170 to 1,172 flops (clean run 2), so one load takes 5.86 us at 200 MHz.
 A bit is inverted at every flop, and the latches do not invert. A chain through a group 2 tile has one shift
 stage fewer than it has flops, and every other chain as many stages as flops. Take the stage count of each chain
 from Specification, Scan (First shift after capture), when you set up the pattern generator.
@@ -271,7 +271,7 @@ and one corner loaded, from the mode's constraints without ``set_driving_cell``.
      - ``make handoff-tile`` (copy of the tile flow's ``6_final.gds``)
      - ``flow/handoff/views.py``: one top cell ``mce_tile``, 67.446 x 74.250 um, 204,217 shapes. DRC and LVS:
        sign-off of each tile variant
-     - commit e828b2e, from ``build/mce_tile/6_final.odb`` (sha256 463a4c708bc29211)
+     - ``make handoff`` at commit 4963095 on run N, from ``build/mce_tile/6_final.odb`` (sha256 463a4c708bc29211)
    * - ``mce_tile/mce_tile.lef``
      - ``make handoff-tile`` (copy of ``make tile-abstract``'s LEF)
      - ``views.py``: 560 signal pins, all on the west (spine) edge on M4 and M6, VDD and VSS pins on the M6
@@ -282,7 +282,8 @@ and one corner loaded, from the mode's constraints without ``set_driving_cell``.
      - ``make handoff-tile`` (copies of ``make tile-abstract``'s views)
      - ``views.py``: library named after the file, cell ``mce_tile``, the corner's nominal voltage and
        temperature (0.63 V 100 C, 0.70 V 25 C, 0.77 V 0 C), setup, hold and clock-to-output arcs (func 279,
-       279 and 268; shift 3, 3 and 3; capture 280, 280 and 268). Accuracy: ``make check-views``, not run yet
+       279 and 268; shift 3, 3 and 3; capture 280, 280 and 268). Accuracy: ``make check-views`` (View
+       accuracy below)
      - as above
    * - ``mce_tile/mce_tile.v``
      - ``make handoff-tile`` (copy of ``6_final.v``)
@@ -307,7 +308,7 @@ and one corner loaded, from the mode's constraints without ``set_driving_cell``.
      - ``make handoff`` (copy of the top flow's ``6_final.gds``)
      - ``views.py``: one top cell ``mce_top``, 189.648 x 332.640 um, eight ``mce_tile`` instances with the tile's
        layout. DRC and LVS: sign-off of each top variant
-     - commit 7e5edb2, from run L's ``build/mce_top/6_final.odb`` (sha256 28c2cc462a0c5260)
+     - ``make handoff`` at commit 4963095 on run N, from ``build/mce_top/6_final.odb`` (sha256 115228eab0981c8f)
    * - ``mce_top/mce_top.lef``
      - ``make handoff`` (``flow/handoff/top_lef.tcl``)
      - ``views.py``: 1,792 signal pins (696 south, 1,096 north) up to M7, VDD and VSS pins on the M9 straps
@@ -315,7 +316,8 @@ and one corner loaded, from the mode's constraints without ``set_driving_cell``.
      - as above
    * - ``mce_top/mce_top_{slow,typical,fast}.lib``, ``mce_top_shift_*.lib``, ``mce_top_capture_*.lib``
      - ``make handoff`` (``flow/handoff/liberty.tcl``)
-     - ``views.py`` as for the tile. Accuracy: ``make check-views``, not run yet
+     - ``views.py`` as for the tile: func 603, 601 and 1,151 arcs; shift 12, 12 and 7; capture 608, 608 and
+       1,151. Accuracy: ``make check-views`` (View accuracy below)
      - as above
    * - ``mce_top/mce_top.v``
      - ``make handoff`` (the top's ``6_final.v`` with the tile's module)
@@ -328,35 +330,61 @@ and one corner loaded, from the mode's constraints without ``set_driving_cell``.
      - as above
    * - ``mce_top/mce_top_{func,shift,capture}.sdc``
      - ``make handoff`` (``flow/handoff/sdc.tcl``)
-     - Read back on the final database with the tiles' slow views: func -58.20 and +25.01 ps, shift 0.00 and
-       +35.78 ps, capture 0.00 and +25.01 ps of setup and hold at SS, the committed constraints' own figures
+     - Read back on the final database with the tiles' slow views: func 0.00 and +32.71 ps, shift 0.00 and
+       +38.13 ps, capture 0.00 and +31.36 ps of setup and hold at SS, the committed constraints' own figures
      - as above
 
-The top's views were built by ``make handoff`` at commit 7e5edb2 from run L's final database (16 views, PASS).
-The tile's were built by ``make handoff-tile`` at
-commit e828b2e, with only the hand-off files themselves uncommitted, from the tile's final database in
-``build/mce_tile``. Its SDC sessions time func at +20.58 ps of setup at SS, which equals tile pass 2, run C's
-sign-off figure (+20.6 ps). That database was rebuilt from committed files by this machine's tile flow, with the same cell area
-(2,609.8 um2) and sign-off results as tile pass 2.
+``make handoff`` built the 17 tile views and the 16 top views at commit 4963095 from run N's final databases and
+passed (runs/release gives both ``MANIFEST.txt`` files, with every view's checksum and findings). The hand-off
+scripts and the flows have not changed since. The tile's database is the one that clean run 2 rebuilt from an
+empty folder, byte for byte, and its SDC sessions time func at +20.58 ps of setup at SS, sign-off's figure.
 
-How accurate the timing views are is stated by ``make check-views`` (see the Project checks document), which
-has not run on the design yet (about three hours of timing sessions).
+View accuracy
+~~~~~~~~~~~~~
+
+``make check-views`` times the top three ways in every mode at SS and FF (Project checks, Timing views): flat,
+with each tile's netlist and parasitics; as a block, with the tiles by their Liberty; and as a model, by the top's
+own Liberty. A positive difference means that the view reads more slack than its reference, so that it is
+optimistic. The check fails on the project's limit of 10 ps of optimism:
+
+======== ================================================== ==================================================
+Mode     Tile's Liberty against flat timing                 Top's Liberty against the top's timing at its ports
+======== ================================================== ==================================================
+func     50.6 ps optimistic (hold at SS, ``u_tile_2/``      472.4 ps optimistic (setup at SS, ``rst_core_n``);
+         ``in_header[217]``); at FF 14.1 ps (setup) and     at FF 298.7 ps (setup, ``rst_core_n``) and
+         13.6 ps (hold); pessimistic by up to 18.4 ps       23.5 ps (hold, ``scan_in[11]``)
+shift    49.8 ps optimistic (hold at SS, ``u_tile_7/``      41.9 ps optimistic (hold at SS, ``scan_in[11]``)
+         ``in_valid``); at FF 12.1 and 12.0 ps
+capture  53.8 ps optimistic (setup at FF, ``u_tile_2/``     52.5 ps optimistic (hold at SS, ``scan_en``)
+         ``scan_en``); 50.6 ps (hold at SS)
+======== ================================================== ==================================================
+
+The figures come from ``checks/view_accuracy.py --threads 2 --jobs 4`` on those views (18 timing sessions,
+about 1.5 hours; runs/release/view_accuracy.txt). No tile pin or top port is timed by the reference and not by
+the view, and no parasitics were left unread. Use the views with these errors in mind: where your own timing of the block
+relies on them, keep at least the margin above on the paths named, or time the block flat with ``mce_top.v``,
+``mce_top.spef`` and ``mce_tile.spef``, as the check's flat session does. The tile's slow and typical
+views time every data input at a 100 ps input slew (the Specification's tile budget), which is pessimistic for
+setup and optimistic for hold where the top drives a tile input faster than that; the large errors of the top's
+own Liberty at ``rst_core_n`` and ``scan_en`` have not been traced to their cause.
 
 Open items
 ----------
 
-The items below are those of top pass 5, run M, as ``signoff/pending`` lists them. The sign-off command
-itself passes on run M in both variants.
+The items below are those that ``signoff/pending`` lists for release 1.0. The sign-off command itself passes at
+both levels in both variants, release bars included.
 
 ======================== =====================================================================================
-Key                      Figure (top pass 5, run M)
+Key                      Figure (run N)
 ======================== =====================================================================================
-``flat-timing``          ``checks/flat_timing.py``: setup at SS -34.5 ps in func (0.0 ps in shift and capture)
-                         at the header registers behind the inputs of ``u_tile_3`` and ``u_tile_7``: the top's
-                         ``OAI22x1`` drives the tile pin at 185 ps of slew, and the tile's first hold buffer
-                         then takes 75.6 ps, which the tile's Liberty view does not show; hold met at FF in every
-                         mode (+2.0 ps func, +6.0 ps shift, +1.5 ps capture)
 ``clock-tree-top``       ``checks/clock_tree.py``: each tile's port registers and the top registers beside them
-                         spread 13.8 to 50.7 ps at SS and 14.0 to 35.6 ps at FF (2 of 8 tiles within 20 ps at
-                         each corner) against 20 ps
+                         spread 18.7 to 49.4 ps at SS (1 of 8 tiles within 20 ps) and 20.7 to 49.3 ps at FF (0
+                         of 8) against 20 ps; the tile means lie from 10.6 ps before to 13.5 ps after the top's
+                         at SS. The spread is the top's own clock-gated trees beside each tile. Flat timing,
+                         which includes this skew, passes in every mode at both corners (hold at FF +2.5 ps in
+                         capture at the least)
+``view-accuracy``        ``checks/view_accuracy.py``: the views are optimistic by more than 10 ps in every mode
+                         (View accuracy above): the tile's Liberty by up to 50.6 ps (hold at SS) and 14.1 ps at
+                         FF, the top's own Liberty by up to 472.4 ps at ``rst_core_n`` and 52.5 ps at
+                         ``scan_en``
 ======================== =====================================================================================

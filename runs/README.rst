@@ -29,6 +29,9 @@ top pass 4, run L    global route   -288.6   -1,009.0   -9.1     26 (30 rounds) 
 top pass 4, run L    routed, GDS    -58.2    -166.4     +5.1     26 (30 rounds)  0         6,194.2    top_pass4/
 top pass 5, run M    global route   -49.8    -252.3     +2.8     25 (30 rounds)  -         6,142.2    top_pass5/
 top pass 5, run M    signed off     0.0      0          +6.0     25 (30 rounds)  0         6,163.5    top_pass5/
+clean run, 31f58b8   routed, GDS    0.0      0          -8.1     23 (30 rounds)  2         6,351.5    clean_run/
+run N, release 1.0   signed off     0.0      0          +7.0     23 (30 rounds)  0         6,355.9    release/
+clean run 2          stopped, 5_4   -        -          -        23 (30 rounds)  -         -          release/
 ==================== ============== ======== ========== ======== =============== ========= ========== ==============
 
 \* with ideal clocks, before the clock tree. The tile's pass 1 figures are sign-off's, on the routed and extracted
@@ -38,15 +41,17 @@ in the shift variant's run.
 New-user check
 --------------
 
-From a fresh clone of commit ``742f21b`` into an empty folder, with ``build`` linked to an empty folder and an empty
-``HOME``, on the build machine (``env -i PATH=... HOME= PYTHON_EXE=... FLOW_HOME=... PDK_ROOT=...``):
+From a fresh clone of commit ``49037bb`` into an empty folder, with ``build`` linked to an empty folder and an empty
+``HOME``, on the build machine (``env -i PATH=... HOME= PYTHON_EXE=... FLOW_HOME=... PDK_ROOT=...``), while other
+runs shared the machine:
 
 ======================================= ========== =========
 Command (as the README gives it)        Result     Time
 ======================================= ========== =========
-``SIGNOFF_JOBS=6 make ci``              pass       617 s
-``make tile-place`` (after ``make ci``) pass       28 s
+``SIGNOFF_JOBS=4 make ci``              pass       1,531 s
+``make tile-place`` (after ``make ci``) pass       70 s
 ======================================= ========== =========
 
-The README's other build commands (``make tile-final`` onwards) were not run from a fresh clone; they take hours,
-and ``make signoff`` from an empty build folder is still to be run.
+``.ci/run`` on another fresh clone of the same commit, with an empty ``HOME``: 7 passed, 0 failed, 1,020 s. The
+README's longer build commands (``make tile-final`` onwards) ran in the clean runs (runs/clean_run and
+runs/release); one uninterrupted ``make signoff`` with the top's touch-up stages has not run to its end.

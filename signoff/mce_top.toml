@@ -2,7 +2,7 @@ include = ["signoff/mce_top.limits.toml", "signoff/mce_top.$variant.toml", "sign
 name = "mce_top-$variant"
 design = "design.json"
 
-# Eight tiles and about 186,000 placed cells (top pass 4, run L: 42,747 in the top and 17,919 in each tile, with taps): every tool gets three times its usual time
+# Eight tiles and 178,018 placed cells as sign-off counts them (run N: 41,186 in the top and 17,104 in each tile): every tool gets three times its usual time
 patience = 3
 
 # Test clocks of fixed phase: shift staggers them by quarter periods, capture aligns them

@@ -25,3 +25,6 @@ clean run's database (commits ``b6c65e3`` and ``4963095``). Sign-off on the 5_7 
 The 5_8 database reads hold +7.0 ps at FF and setup 0.0 ps at SS in every mode on the flow's own extraction; sign-off
 has not been run on it, and the project checks, hand-off views and view accuracy have not been rerun after the
 touch-up. ``make signoff`` has not been repeated from an empty folder with the touch-up stages.
+
+Later: the 5_8 database is run N, release 1.0. Its sign-off (``--release``, SIGNOFF PASS at both levels in both
+variants), project checks, hand-off views and view accuracy are in runs/release.
