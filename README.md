@@ -33,7 +33,7 @@ Every figure below comes from release 1.0's final databases (run N, runs/release
 | Top global route overflow | none | 23 after 30 rounds (M2 4, M4 9, M6 10), cleared by detailed routing and the ECO routes (0 router markers at sign-off) | top flow, `5_1_grt` |
 | Top setup and hold, routed | no negative slack | setup at SS 0.0 ps, hold at FF +7.0 ps, in func, shift and capture | sign-off, top |
 | Flat timing across the levels | no negative slack | setup at SS and FF 0.0 ps in func, shift and capture; hold at FF +5.9 ps func, +7.0 ps shift, +2.5 ps capture (pass) | `checks/flat_timing.py` |
-| Slew at SS | 320 ps | no pin over at either level (tile worst 293.5 ps; top worst 297.4 ps at TT) | sign-off, electrical |
+| Slew | 320 ps | no pin over its limit at any corner: tile worst 293.5 ps; top worst 297.4 ps (TT, a link copy register's SI), and the tiles' data inputs within the 100 ps of their views (worst 87.6 ps at SS) | sign-off, electrical |
 | DRC and LVS | no error | pass at both levels (LVS: metal to pins), 0 router markers | sign-off |
 | Tile utilization, routed | 54% within one point | 54.2% | sign-off, tile |
 | Tile outline | 1:1.1 | 67.446 x 74.250 um die, 66.366 x 73.170 um core | sign-off, tile |
