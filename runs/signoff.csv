@@ -49,14 +49,14 @@ mce_top-func,core_area_um2,61961
 mce_top-func,die_area_um2,63084.5
 mce_top-func,excepted_endpoints,252
 mce_top-func,exceptions,15
-mce_top-func,hold_slack_ns,0.006017
+mce_top-func,hold_slack_ns,0.006989
 mce_top-func,max_delays_ns,0.888
 mce_top-func,period_ns,0.888
-mce_top-func,power_mw,65.1331
+mce_top-func,power_mw,65.9058
 mce_top-func,setup_slack_ns,0
 mce_top-func,synth_cells,25280
 mce_top-func,timed_endpoints,61232
-mce_top-func,wire_length_um,897407
+mce_top-func,wire_length_um,905414
 mce_top-shift,bench_copies_per_kcycle,4000
 mce_top-shift,bench_first_copy_latency_cycles,7
 mce_top-shift,bench_headers_per_kcycle,2000
@@ -69,11 +69,11 @@ mce_top-shift,core_area_um2,61961
 mce_top-shift,die_area_um2,63084.5
 mce_top-shift,excepted_endpoints,252
 mce_top-shift,exceptions,15
-mce_top-shift,hold_slack_ns,0.006017
+mce_top-shift,hold_slack_ns,0.006989
 mce_top-shift,max_delays_ns,0.888
 mce_top-shift,period_ns,0.888
-mce_top-shift,power_mw,35.0564
+mce_top-shift,power_mw,35.5146
 mce_top-shift,setup_slack_ns,0
 mce_top-shift,synth_cells,25280
 mce_top-shift,timed_endpoints,61232
-mce_top-shift,wire_length_um,897407
+mce_top-shift,wire_length_um,905414

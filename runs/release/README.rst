@@ -31,17 +31,25 @@ four: power, ir and levels could not run, because that build folder held no tile
 the cell area 6,355.9 um2 against run M's 6,163.5 um2. ``signoff run --only placement --record`` renewed the
 cell area (commit ``49037bb``), and ``--only power,ir,levels`` passed once the tile's sign-off was in place.
 
+After the release runs, ``signoff run signoff/mce_top.toml -D variant=func|shift --record -j 3`` on run N ended
+SIGNOFF PASS in both variants (31 checks, record not applicable while recording) and renewed the top's rows of
+``runs/signoff.csv``: hold slack 6.989 ps (run M: 6.017 ps), power 65.91 and 35.51 mW (65.13 and 35.06 mW) and
+wire length 905,414 um (897,407 um). Every top figure in that file is now run N's.
+
 Clean run 2
 -----------
 
 ``make -j2 signoff`` from an empty build folder under ``/var/cache``, started at 15:00 on commit ``0db7218``
 (moved to ``49037bb`` before any sign-off of the top), at the flows' pinned thread counts (tile 8, top 8). It
 shared the machine with the sign-off and the checks of run N, which slowed its routing stages (``5_3_eco`` 79
-minutes against 48 in the first clean run), and it was stopped when this record was written, in ``5_4_eco2``.
+minutes against 48 in the first clean run), and it was stopped at the end of the session, in ``5_8_hold``.
 
 - Tile: ``6_final.odb`` byte for byte run N's; ``signoff run`` SIGNOFF PASS in func and shift (28 checks each),
   and the two ``--release`` runs above.
-- Top: ``1_synth.v`` and every database through ``5_3_eco.odb`` byte for byte run N's.
+- Top: ``1_synth.v`` and every database through ``5_6_clock.odb`` byte for byte run N's. ``5_7_hold.odb`` and
+  ``5_7_hold_place.odb`` differ from run N's in some bytes, which were not traced; every log of that stage (hold
+  repair in capture mode, the leaf buffers' move, route, extraction and the hold judge of each mode) is the same
+  as run N's once lines of time and memory are removed.
 
 So one uninterrupted ``make signoff`` that includes the touch-up stages has still not been run to its end.
 
