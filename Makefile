@@ -10,7 +10,7 @@ include checks/checks.mk
 include flow/handoff.mk
 
 .PHONY: help ci ci-model ci-signoff-tile ci-signoff-top ci-flow ci-early-tile ci-early-top signoff signoff-tile \
-  signoff-top signoff-top-build signoff-checks
+  signoff-top signoff-top-build signoff-checks signoff-checks-layout
 
 help:
 	@echo "make ci           checks of every landing (model, bench, coverage, mutants, tile placement, early sign-off)"
@@ -65,11 +65,19 @@ signoff-top: signoff-tile signoff-top-build
 	done; for pid in $$pids; do wait $$pid || status=1; done; \
 	for variant in $(SIGNOFF_VARIANTS); do tail -5 build/signoff/mce_top-$$variant.log; done; exit $$status
 
+SIGNOFF_LAYOUT_CHECKS := check-floorplan-top check-vt check-reset-sim check-scan-tile check-scan-top check-capture-tile \
+  check-capture-top
+SIGNOFF_TIMING_CHECKS := check-clock check-flat
+SIGNOFF_CHECK_NETLISTS := CHECK_TILE_NETLIST=build/mce_tile/6_final.v CHECK_TOP_NETLIST=build/mce_top/6_final.v
+
 signoff-checks:
-	$(MAKE) -k check-floorplan-top check-vt check-reset-sim check-scan-tile check-scan-top check-capture-tile check-capture-top \
-	  check-clock check-flat \
-	  CHECK_TILE_NETLIST=build/mce_tile/6_final.v CHECK_TOP_NETLIST=build/mce_top/6_final.v
+	$(MAKE) -k $(SIGNOFF_LAYOUT_CHECKS) $(SIGNOFF_TIMING_CHECKS) $(SIGNOFF_CHECK_NETLISTS)
+
+# In make signoff, the checks that read only the final databases run beside the top's sign-off, four at a time;
+# the clock-tree and flat-timing checks read its parasitics, so they follow it, side by side
+signoff-checks-layout: signoff-top-build
+	$(MAKE) -k -j4 $(SIGNOFF_LAYOUT_CHECKS) $(SIGNOFF_CHECK_NETLISTS)
 
 signoff:
-	$(MAKE) -k signoff-tile signoff-top; status=$$?; \
-	$(MAKE) -k signoff-checks || status=1; exit $$status
+	$(MAKE) -k signoff-tile signoff-top signoff-checks-layout; status=$$?; \
+	$(MAKE) -k -j2 $(SIGNOFF_TIMING_CHECKS) $(SIGNOFF_CHECK_NETLISTS) || status=1; exit $$status

@@ -91,7 +91,7 @@ This is what `.ci/run` calls on every landing: the reference model's unit tests,
 | `make tile-abstract` | the routed tile's LEF abstract and Liberty views for every mode and corner |
 | `make top-place` | top placed with the tile as a macro, in `build/mce_top/` |
 | `make top-final` | top with clock tree, global and detailed routing, its ECO and hold stages, fill and GDS with the tiles' layouts |
-| `make -j2 signoff` | both levels to GDS, `signoff run` on both variants of each level, then the project's own checks (about 6 hours) |
+| `make -j2 signoff` | both levels to GDS, `signoff run` on both variants of each level, and the project's own checks: those that read only the final databases beside the top's sign-off, clock tree and flat timing after it (about 6 hours) |
 | `make handoff` | every hand-off view of both levels from the final databases, in `build/handoff/` (doc/integration.rst) |
 | `make check-...` | the project's own checks (doc/checks.rst); `make check-views` after `make handoff` |
 
