@@ -80,12 +80,13 @@ shift    VDD  0.43 mV, 0.061%   4.86 mV, 0.69%                   0.95%
 shift    VSS  0.37 mV, 0.053%   4.48 mV, 0.64%                   0.87%
 ======== ==== ================= ================================ ========================================
 
-The last column is 1.25 times the sum of the two levels' drops. Every figure is sign-off's in clean run 2: the
-tile at 4.10 mW (functional workload) and 1.97 mW (shift workload), the top at 65.9 mW and 35.5 mW, which include
-the eight tiles. The functional workload is four full-width copies out in every cycle, and the shift workload an
-alternating pattern in every chain with all four phases running. The IR maps in runs/clean_run_2 show each rail
-with its bump pads (top) or supply pins (tile) and the worst node, drawn by ``flow/common/ir_map.py`` from
-sign-off's voltage files of that run.
+The last column is 1.25 times the sum of the two levels' drops. The top's figures are sign-off's on run N
+(release 1.0), and the tile's those of clean run 2's tile sign-off, whose tile database is byte for byte run N's:
+the tile at 4.10 mW (functional workload) and 1.97 mW (shift workload), the top at 65.9 mW and 35.5 mW, which
+include the eight tiles. The functional workload is four full-width copies out in every cycle, and the shift
+workload an alternating pattern in every chain with all four phases running. The IR maps in runs/release (top)
+and runs/clean_run (tile) show each rail with its bump pads (top) or supply pins (tile) and the worst node, drawn
+by ``flow/common/ir_map.py`` from sign-off's voltage files of those runs.
 
 Clocks
 ------
@@ -120,7 +121,7 @@ Your test clock controller must:
 
 The top's tree delays ``clk_reg`` at its pin until its registers see the same arrival as those of ``clk_core``.
 The insertion delay from the ``clk_core`` pin to the top's port registers is
-474.2 ps at SS (the mean over the 2,228 port registers in sign-off of clean run 2; 361.0 ps at TT and 297.7 ps
+474.2 ps at SS (the mean over the 2,228 port registers in sign-off of run N; 361.0 ps at TT and 297.7 ps
 at FF).
 Balance your clock tree so that the registers at the other end of each link see their clock at that arrival,
 because the port budgets count from it (Port budgets below).
@@ -137,7 +138,7 @@ Shift and capture
 The 32 scan chains run from ``scan_in[i]`` to ``scan_out[i]``, and chain i passes through tile i / 4. Each chain
 is a head segment of top flops, an entry lockup latch, one of the tile's four chains, an exit lockup latch and a
 tail segment. A chain holds
-1,170 to 1,172 flops (clean run 2), so one load takes 5.86 us at 200 MHz.
+1,170 to 1,172 flops (project checks on run N), so one load takes 5.86 us at 200 MHz.
 A bit is inverted at every flop, and the latches do not invert. A chain through a group 2 tile has one shift
 stage fewer than it has flops, and every other chain as many stages as flops. Take the stage count of each chain
 from Specification, Scan (First shift after capture), when you set up the pattern generator.
@@ -365,8 +366,16 @@ the view, and no parasitics were left unread. Use the views with these errors in
 relies on them, keep at least the margin above on the paths named, or time the block flat with ``mce_top.v``,
 ``mce_top.spef`` and ``mce_tile.spef``, as the check's flat session does. The tile's slow and typical
 views time every data input at a 100 ps input slew (the Specification's tile budget), which is pessimistic for
-setup and optimistic for hold where the top drives a tile input faster than that; the large errors of the top's
-own Liberty at ``rst_core_n`` and ``scan_en`` have not been traced to their cause.
+setup and optimistic for hold where the top drives a tile input faster than that.
+
+The top's own Liberty is optimistic at ``rst_core_n`` by the clock's insertion delay. It gives each reset a setup
+arc to its clock pin, into which the insertion is folded (``rst_core_n``: -191.9 ps rising at SS, in
+``mce_top_slow.lib``), while the block's constraints budget the resets by ``set_max_delay -ignore_clock_latency
+888`` from the port (``mce_top_func.sdc``), which counts from the pin without the insertion. Read through the view,
+that budget gains the insertion: 472.4 ps at SS and 298.7 ps at FF, against 474.2 ps and 297.7 ps of mean
+insertion to the port registers (the check's logs on run N, sessions func_SS and func_FF). Time the resets against
+the view's arcs with your clock at the block's pin, or against the 888 ps budget on the netlist, not by the
+budget on the view. The 52.5 ps at ``scan_en`` in capture has not been traced to its cause.
 
 Open items
 ----------
