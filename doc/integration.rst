@@ -364,9 +364,24 @@ The figures come from ``checks/view_accuracy.py --threads 2 --jobs 4`` on those 
 about 1.5 hours; runs/release/view_accuracy.txt). No tile pin or top port is timed by the reference and not by
 the view, and no parasitics were left unread. Use the views with these errors in mind: where your own timing of the block
 relies on them, keep at least the margin above on the paths named, or time the block flat with ``mce_top.v``,
-``mce_top.spef`` and ``mce_tile.spef``, as the check's flat session does. The tile's slow and typical
-views time every data input at a 100 ps input slew (the Specification's tile budget), which is pessimistic for
-setup and optimistic for hold where the top drives a tile input faster than that.
+``mce_top.spef`` and ``mce_tile.spef``, as the check's flat session does.
+
+Two causes account for most of the error, traced by ``sta`` sessions on run N's views
+(runs/release/view_accuracy_causes.txt):
+
+- The views carry no on-chip variation. ``write_timing_model`` writes each arc at nominal delay and leaves the
+  constraints' ``set_timing_derate`` (5% OCV) out, while the block's own timing derates every path. The top's
+  Liberty gives ``scan_en`` in capture a hold arc of 55.5 ps to ``clk_core``; timed without the derate, the worst
+  register behind it reads -71.9 ps of slack against the view's -69.3 ps, and with it -121.7 ps, so the derate
+  gives 49.8 ps of the 52.5 ps.
+- The tile's slow and typical views time every data input at a 100 ps input slew (the Specification's tile
+  budget), which is pessimistic for setup and optimistic for hold where the top drives a tile input faster than
+  that. At ``u_tile_2/in_header[217]`` the top delivers 16.5 ps; the view's hold arc is 10.4 ps, the tile alone
+  gives 33.4 ps at 16.5 ps without the derate and 49.4 ps with it: 23.0 ps of the 50.6 ps come from the slew,
+  16.0 ps from the derate, and 11.6 ps remain, not split further.
+
+Where you time the block by its views, add the 5% yourself on each arc: about 5% of the clock insertion and the
+data delay inside the level (up to about 50 ps for hold at SS at the top's ports, against 474.2 ps of insertion).
 
 The top's own Liberty is optimistic at ``rst_core_n`` by the clock's insertion delay. It gives each reset a setup
 arc to its clock pin, into which the insertion is folded (``rst_core_n``: -191.9 ps rising at SS, in
@@ -375,7 +390,7 @@ arc to its clock pin, into which the insertion is folded (``rst_core_n``: -191.9
 that budget gains the insertion: 472.4 ps at SS and 298.7 ps at FF, against 474.2 ps and 297.7 ps of mean
 insertion to the port registers (the check's logs on run N, sessions func_SS and func_FF). Time the resets against
 the view's arcs with your clock at the block's pin, or against the 888 ps budget on the netlist, not by the
-budget on the view. The 52.5 ps at ``scan_en`` in capture has not been traced to its cause.
+budget on the view.
 
 Open items
 ----------
