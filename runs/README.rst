@@ -52,6 +52,8 @@ Command (as the README gives it)        Result     Time
 ``make tile-place`` (after ``make ci``) pass       70 s
 ======================================= ========== =========
 
-``.ci/run`` on another fresh clone of the same commit, with an empty ``HOME``: 7 passed, 0 failed, 1,020 s. The
+``.ci/run`` on another fresh clone of the same commit, with an empty ``HOME``: 7 passed, 0 failed, 1,020 s.
+``.ci/run`` on a fresh clone of commit ``b96befb`` into an empty build folder, with an empty ``HOME``, while clean
+run 4's tile flow shared the machine: 7 passed, 0 failed, 1,592 s. The
 README's longer build commands (``make tile-final`` onwards) ran in the clean runs (runs/clean_run and
 runs/release); one uninterrupted ``make signoff`` with the top's touch-up stages has not run to its end.
