@@ -32,6 +32,8 @@ top pass 5, run M    signed off     0.0      0          +6.0     25 (30 rounds) 
 clean run, 31f58b8   routed, GDS    0.0      0          -8.1     23 (30 rounds)  2         6,351.5    clean_run/
 run N, release 1.0   signed off     0.0      0          +7.0     23 (30 rounds)  0         6,355.9    release/
 clean run 2          stopped, 5_8   -        -          -        23 (30 rounds)  -         -          release/
+clean run 3          stopped, 5_3   -        -          -        23 (30 rounds)  -         -          clean_run_4/
+clean run 4          stopped, 5_4   -        -          -        23 (30 rounds)  -         -          clean_run_4/
 ==================== ============== ======== ========== ======== =============== ========= ========== ==============
 
 \* with ideal clocks, before the clock tree. The tile's pass 1 figures are sign-off's, on the routed and extracted
