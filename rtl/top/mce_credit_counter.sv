@@ -5,6 +5,7 @@ module mce_credit_counter
 (
   input  logic clk,
   input  logic reset_n,
+  input  logic scan_en,
   input  logic delivered,
   input  logic refund,
   output logic available
@@ -29,12 +30,32 @@ module mce_credit_counter
   // Hold back the credit of a delivery not yet charged
   assign available = delivered ? (count > COUNT_BITS'(1)) : (count != '0);
 
+`ifndef SYNTHESIS
+
+  // Judge the credit bounds only after a reset
+  // Power-up and a scan shift leave the count, the tile's credit return and both reset registers at any value, so
+  // one low edge of reset_n proves nothing. Two in a row mean that the tile's reset register, which loads the same
+  // source, has cleared the credit return as well. The flags serve only the assertions and stay out of synthesis.
+  logic reset_seen = 1'b0;
+  logic bounds_valid = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_seen <= !reset_n && !scan_en;
+    if (scan_en) begin
+      bounds_valid <= 1'b0;
+    end else if (!reset_n && reset_seen) begin
+      bounds_valid <= 1'b1;
+    end
+  end
+
   // Check the credit bounds
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (bounds_valid && reset_n) begin
       assert (!(delivered && count == '0)) else $error("credit spent with none left");
       assert (!(refund && !delivered && count == COUNT_BITS'(TILE_CREDITS))) else $error("credit returned beyond the limit");
     end
   end
+
+`endif
 
 endmodule

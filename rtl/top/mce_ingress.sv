@@ -69,6 +69,7 @@ module mce_ingress
     mce_credit_counter u_credit (
       .clk       (clk),
       .reset_n   (reset_n),
+      .scan_en   (scan_en),
       .delivered (tile_valid[t]),
       .refund    (tile_credit[t]),
       .available (available[t])
