@@ -7,8 +7,8 @@ design's own hazards. Each row below is a fault that such a case showed, with th
 or the Interface document now carries. Testbench runs are named by their plusargs. In the bench check of
 ``signoff run signoff/mce_top.toml --only design,bench,coverage,mutants`` every run of the top testbench named
 below passed, and the runs of the tile testbench (``mce_tile_tb``) passed in the coverage and mutant checks of
-``signoff run signoff/mce_tile.toml --only design,bench,coverage,mutants``. A run marked "not yet run" or "not yet
-built" is the intended cover and has not been made.
+``signoff run signoff/mce_tile.toml --only design,bench,coverage,mutants``. Layout runs are named as in the runs'
+table.
 
 .. list-table::
    :header-rows: 1
@@ -55,33 +55,37 @@ built" is the intended cover and has not been made.
      - serious
      - Each row's two maps sit beside its merge and are written over a narrow configuration bus. The spine cut
        is about 1,500 tracks (Specification, Floorplan).
-     - placed timing of the top at the slow corner (not yet run)
+     - the top's setup at SS in sign-off and flat timing of run N (release 1.0), 0.0 ps in every mode
    * - R6
      - Feed registers and per-tile egress skids gave the top about 10,900 flops, about 19,000 cells against
        14,000, and phase 0 switched about half of all flops.
      - serious
      - Tiles are fed through a link select and drained by a registered grant. Phase groups are assigned by flop
        count with the top in group 0.
-     - cell and flop counts at the first synthesis, flops per phase group from the final netlists (not yet run)
+     - cell and flop counts at the first synthesis (Specification, Sizes at first synthesis), and the flops of
+       each phase group on the final netlists of run N (release 1.0) in its load, capture and unload
+       simulation: 10,980 in group 0, 7,570 in groups 1 and 2 and 11,355 (30.3%) in group 3
    * - R7
      - A ``DLLx1`` entry latch on ``clk_core`` opened at 2.5 ns, on group 2's capture edge. At a group 0 exit a
        latch on ``clk_core`` closed on the tile's launching edge in another tree. Both had no hold margin.
      - serious
      - Each latch is clocked by the launching side, group 2 takes ``DHLx1`` both ways, and the exit latch clock
        is taken ahead of the tile's insertion delay (Specification, Scan).
-     - shift-mode timing at the fast and slow corners, scan shift simulation of the final netlists (not yet run)
+     - shift-mode timing at SS and FF in sign-off of run N (release 1.0) at both levels and flat, with no negative
+       slack, and the scan shift simulation of run N's final netlists
    * - R8
      - ``scan_en`` was held constant in every mode, so the net to every SE pin was never timed.
      - serious
      - ``scan_en`` is timed in capture as an input of ``clk_core`` at both levels.
-     - capture-mode timing at both levels and the early constraint run (not yet run)
+     - capture-mode timing at both levels in sign-off of run N (release 1.0), with no negative slack, and the
+       early runs of ``make ci`` (Runs, New-user check)
    * - R9
      - During a core reset a copy-buffer flop behind a clock gate saw no clock, kept its value and raised
        ``out_valid`` for a stale copy after reset.
      - moderate
      - Every clock gate's enable includes its domain's reset.
-     - four-state reset simulation (``python3 checks/reset_sim.py top`` passes on the RTL with no unknown control
-       output in 448 samples, netlists not yet run), ``+test=core_resets``
+     - four-state reset simulation on the RTL and on the final netlists of run N (release 1.0), with no unknown
+       control output in 192 samples of the tile and 448 of the top, ``+test=core_resets``
    * - R10
      - After ``rst_core_n`` fell, ``pl*_ready`` and ``qm*_valid`` stayed active for several cycles, and the tiles
        entered reset one edge after the top, so a returned credit could land in a counter just cleared.
@@ -96,13 +100,14 @@ built" is the intended cover and has not been made.
      - moderate
      - Utilization is read on the routed tile and must be 54% within one point. The outline is fixed at RTL
        freeze from the first full pass.
-     - utilization check of the routed tile (not yet run)
+     - utilization of the routed tile in sign-off of run N (release 1.0), 54.2%
    * - R12
      - The stated reason for the IR split read as if the tile took the larger share of area.
      - minor
      - Reworded. The tile takes the smaller share of the drop so that its grid stays light. The figures are
        unchanged.
-     - IR check of each level at 0.6% and 1.8% (not yet run)
+     - IR check of each level against 0.6% and 1.8% in sign-off of run N (release 1.0), in both workloads: tile
+       at most 0.078%, top at most 1.47%
    * - R13
      - A malformed header was dropped with no copy, so no last copy reached the queue manager and the packet body
        leaked.
@@ -121,7 +126,8 @@ built" is the intended cover and has not been made.
        shift, so the head flop's captured bit is lost and the two cannot be loaded apart (20 of 32 chains).
      - serious
      - Each head segment into group 2 or 3 ends in a scan-only flop on ``clk_core`` ahead of the entry latch.
-     - load, capture and unload simulation of the final netlist (not yet built)
+     - load, capture and unload simulation of run N's final netlists (release 1.0): 20 of 20 head flops ahead
+       of group 2 and 3 tiles unloaded
    * - R16
      - ``test_mode`` forced every clock gate open, so gate enables were never exercised or timed in capture.
      - moderate
@@ -129,14 +135,15 @@ built" is the intended cover and has not been made.
        that mode.
      - ``+test=random +seed=3 +mode=capture``: full traffic with ``test_mode`` high, ``scan_en`` low and all five
        clocks at 5 ns in phase, with every copy, map entry and counter checked. With the gates' test enable tied
-       to ``test_mode`` in a copy of the RTL this run fails while the functional runs pass. Capture-mode timing
-       of the gate enables at both levels is not yet run
+       to ``test_mode`` in a copy of the RTL this run fails while the functional runs pass. Sign-off of run N
+       (release 1.0) times the gate enables in capture mode at both levels with no negative slack
    * - R17
      - ``scan_en`` was timed only against phase 0, and nothing ordered the last shift edges against the capture
        edge, so group 3 could load functional data on its last shift.
      - serious
      - The changeover sequence in Interface, Test modes.
-     - load, capture and unload simulation of the final netlist (not yet built)
+     - load, capture and unload simulation of run N's final netlists (release 1.0): the changeover in the order
+       of Interface, Test modes, and every flop of the group 3 tiles holds its loaded bit until capture
    * - R18
      - The ``DLLx1`` at a group 3 exit is closed across the tail flop's edge, so it holds a bit of its own. A
        chain through group 3 has one shift stage more than its flops, and the unload repeats the tile's last
@@ -144,13 +151,14 @@ built" is the intended cover and has not been made.
      - minor
      - None. No bit is lost and the hold margin stays 1.25 ns less the tile's insertion delay. The shift
        simulation counts the extra stage (Specification, Scan).
-     - scan shift simulation of the final netlists (not yet built)
+     - scan shift simulation of run N's final netlists (release 1.0), 32 chains
    * - R19
      - An allocator that always chose the lowest-numbered tile with credit put the sustained workload on the four
        west tiles at one copy per cycle and left the east tiles idle, so the even spread that the throughput
        derivation and the functional power workload assume did not occur.
      - minor
-     - The search for a tile starts after the last tile granted, so headers go round all eight tiles.
+     - The search for a tile starts after the last tile granted, or after the second tile found when the
+       allocator granted two in one cycle, so headers go round all eight tiles.
      - ``+test=workload``: 4,000 copies and 2,000 headers per 1,000 cycles, and every tile takes headers and
        sends between half and one and a half times an even share of the copies (500 headers and 1,000 copies
        each in the 2,000-cycle window)
@@ -222,7 +230,7 @@ ready dropped in a grant's cycle     the granted copy lands in the spare; 500 tr
                                      credits are the E7 valid flags, so no count can restart out of step; one
                                      transfer per cycle after the restart
 first-copy latency                   7 cycles on the top (bound 12); the merge adds 2 edges, 3 when its grant
-                                     points at the other tile, which takes contention
+                                     points at the other tile, as after a header for that tile
 reachable states                     8 combinations of the four valid flags, 217 control states, none with an
                                      overflow
 ``qm*_ready`` cone                   no combinational path from ``qm*_ready`` to the grants, the merge's valid

@@ -7,10 +7,11 @@ queue-manager links, the register port and the supply bumps above it. Its ports 
 the Interface document, and its budgets, floorplan and clocking in the Specification. These notes cover what you
 must do around the block.
 
-This is release 1.0 (commit ``49037bb``). Both levels are signed off: ``signoff run --release`` ends SIGNOFF PASS
-for the tile and for the top with its eight tiles, in both sign-off variants (run N, runs/release). Open items
-below lists what the project's own checks still find open. Every view of the Hand-off views section was built from the
-released databases.
+On the final databases of release 1.0 (commit ``49037bb``, run N), ``signoff run --release`` ends SIGNOFF PASS
+at both levels in both variants, but two of the project's own checks still miss (Open items below) and no
+uninterrupted ``make signoff`` from an empty build folder has run to its end. The design is therefore not signed
+off, and the README's Status section gives its current status. Every view of the Hand-off views section was built
+from the released databases.
 
 Placing the block
 -----------------
@@ -112,8 +113,9 @@ top's own registers and the group 0 tile on ``clk_core``. The groups are tile 3 
 
 Your test clock controller must:
 
-- hold ``test_mode`` at 0 in functional mode and at 1 in shift and capture, and change it only while the clocks
-  are stopped, because each tile's clock mux is a plain AND-OR gate and would pass a glitch,
+- hold ``test_mode`` at 0 in functional mode and at 1 in shift and capture, and change it only while all five
+  clocks are stopped low, because each tile's clock mux is a plain AND-OR gate and would pass a glitch; the engine
+  keeps its state,
 - run ``clk_reg`` in phase with ``clk_core`` in both test modes, because the scan chains cross between their
   registers,
 - keep the changeover between shift and capture below,
@@ -183,14 +185,15 @@ Reset            Minimum low time              Clears
 ================ ============================= ==========================================================
 
 For a clean start, assert both and release them in either order once both lengths have passed. A register request
-raised after ``rst_reg_n`` is released starts up to 7 ``clk_reg`` cycles later. In test mode the resets bypass
-their synchronizers. Hold them high in shift. In capture they are timed as inputs with the budgets below.
+raised after ``rst_reg_n`` is released is acknowledged up to 10 ``clk_reg`` cycles later than on an idle port, and
+up to 7 in test mode. In test mode the resets bypass their synchronizers. Hold them high in shift. In capture they
+are timed as inputs with the budgets below.
 
 While the core domain is in reset and until every stage behind each link has left it, ``pl*_ready`` and
-``qm*_valid`` stay low. Headers and copies in flight when ``rst_core_n`` falls are lost, so the queue manager can
-hold copies of a header whose last copy never comes. You must give the queue manager the engine's core reset, or
-an event derived from it, so that it releases the packet bodies that it holds for such headers. No copy of a
-header accepted before the reset leaves after it.
+``qm*_valid`` stay low. Headers accepted and copies in flight up to the edge on which the core logic enters reset
+are lost, so the queue manager can hold copies of a header whose last copy never comes. You must give the queue
+manager the engine's core reset, or an event derived from it, so that it releases the packet bodies that it holds
+for such headers. No copy of a header accepted before the reset leaves after it.
 
 A core reset also clears every port map entry to disabled, queue 0. Copies that leave before the maps are written
 again carry the discard flag, so software must program the maps after every core reset before it lets traffic in.
@@ -200,7 +203,7 @@ progress at that moment may or may not take effect.
 Port budgets
 ------------
 
-The block was signed off with the delays below outside it, at 0 ps minimum for hold. The delays count from the
+Sign-off timed the block with the delays below outside it, at 0 ps minimum for hold. The delays count from the
 mean arrival of the clock at the block's port registers, not from its clock pin, so they hold only with your
 registers clocked at that arrival (Clocks above). Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output
 loaded with 5 fF. The links and the register port keep their functional budgets in shift and capture.

@@ -153,11 +153,11 @@ Reset            Minimum low time             What it clears
 ``rst_reg_n``    4 ``clk_reg`` cycles         The ``clk_reg`` side of the register handshake and ``reg_rdata``
 ================ ============================ ====================================================================
 
-``pl*_ready`` and ``qm*_valid`` go low on the ``clk_core`` edge on which the core logic enters reset, and stay low until every stage behind them has left reset. Headers and copies in flight when ``rst_core_n`` is asserted are lost. The queue manager can therefore see some copies of a header without its last copy, and must release packet bodies that it holds for such headers when it sees the engine's reset.
+``pl*_ready`` and ``qm*_valid`` go low on the ``clk_core`` edge on which the core logic enters reset, and stay low until every stage behind them has left reset. Headers accepted and copies in flight up to the edge on which the core logic enters reset are lost. The queue manager can therefore see some copies of a header without its last copy, and must release packet bodies that it holds for such headers when it sees the engine's reset.
 
-A register request that arrives while the core domain is in reset waits, and is performed after the core domain leaves reset. A request that is in progress when ``rst_core_n`` is asserted completes after the core domain leaves reset; a write may then be performed twice, which has the same effect as once, except on a counter that counted in between.
+A register request that arrives while the core domain is in reset waits, and is performed after the core domain leaves reset. A request that the core has not performed when it enters reset completes after it leaves reset. One that it has performed is acknowledged, even during the reset, and a map write performed that way is cleared by the reset.
 
-While ``rst_reg_n`` is low, ``reg_ack`` is low and requests are ignored. A write that is in progress when ``rst_reg_n`` is asserted may or may not take effect, and is settled before the next access is acknowledged. After ``rst_reg_n`` is released the requester starts with ``reg_req`` low. A request raised after ``rst_reg_n`` is released starts up to 7 ``clk_reg`` cycles later. A reset of the register domain alone does not disturb traffic on the parser and queue-manager links.
+From the ``clk_reg`` edge on which the register domain enters reset, up to 4 edges after ``rst_reg_n`` falls, until the release, ``reg_ack`` is low and requests are ignored. A request raised before that edge counts as one in progress. A write that is in progress at that edge may or may not take effect, and is settled before the next access is acknowledged. After ``rst_reg_n`` is released the requester starts with ``reg_req`` low. A request raised after ``rst_reg_n`` is released is acknowledged up to 10 ``clk_reg`` cycles later than on an idle port, and up to 7 in test mode. A reset of the register domain alone does not disturb traffic on the parser and queue-manager links.
 
 Test modes
 ----------
@@ -169,6 +169,8 @@ func          0             0           ``clk_core`` 1.125 GHz, ``clk_reg`` 250 
 shift         1             1           all five at 200 MHz; ``clk_shift_g`` rises 1.25 g ns after ``clk_core``
 capture       1             timed       all five at 200 MHz, rising together
 ============= ============= =========== =========================================================================
+
+In capture mode the engine works as in functional mode at 200 MHz, for any number of cycles.
 
 In shift mode the tiles of phase group g run on ``clk_shift_g`` and the top's own registers and the tiles of group 0 on ``clk_core``. The resets are held high in shift mode.
 

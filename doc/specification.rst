@@ -45,8 +45,10 @@ logic on the way is a 2:1 link select placed beside each tile, so no feed regist
 and a tile.
 
 When both links hold a header and only one tile has credit, the link that is refused keeps priority until it is
-granted. The search for tiles starts after the last tile granted, so headers go round all eight tiles. Priority that alternated in every cycle would let a ready pattern that frees one credit every second
-cycle grant the same link every time, so it changes only on a refused grant.
+granted. The search for tiles starts after the last tile granted, or after the second tile found when the
+allocator granted two in one cycle, so headers go round all eight tiles. Priority that alternated in every cycle
+would let a ready pattern that frees one credit every second cycle grant the same link every time, so it changes
+only on a refused grant.
 
 After reset the top holds ``TILE_CREDITS`` credits for each tile (``mce_pkg``, 3). A credit is spent for each header
 delivered with ``in_valid`` and returned for each cycle in which ``in_credit`` is high.
@@ -181,7 +183,9 @@ E7   link output register and skid entry, copy on ``qm*_copy``      top   north 
 The allocator grants a header on the edge that accepts it, when a tile has credit. A merge with no copy waiting
 points its grant at the tile of its row that last received a header, so on an idle engine the copy moves into
 E6 on the edge after E5 whichever tile made it. The first copy of a header therefore stands on its queue-manager
-link after E7, 7 ``clk_core`` cycles after the edge that accepted the header. The bound is 12 cycles (Interface,
+link after E7, 7 ``clk_core`` cycles after the edge that accepted the header. An idle engine has nothing in
+flight when the header is accepted, and accepts no other header before its first copy stands on its link. A
+header for the other tile of its row in that time adds a cycle. The bound is 12 cycles (Interface,
 Queue-manager links), so 5 cycles are spare. A spare cycle may become a register stage on ingress if placed
 timing needs one, never between E6 and E7 or on their flag's wire (see Flow control between E6 and E7). The testbench run ``+test=latency`` measures it on tile 0 and gives 7 in the bench check of
 ``signoff run signoff/mce_top.toml --only design,bench``.
@@ -197,9 +201,10 @@ run of the testbench (``+test=workload``) measures both figures and gives 4,000 
 1,000 cycles in the same bench check.
 
 The allocator searches for tiles with credit round the eight tiles, starting after the last tile that it
-granted, and gives the first tile found to the link with priority and the second to the other link. Under full
-load the headers are therefore spread over all eight tiles, and every tile stays near half its copy rate. A tile
-whose link is busy fills its copy buffer, stops picking and returns no credit, so the search passes it by.
+granted, or after the second tile found when it granted two in one cycle. It gives the first tile found to the
+link with priority and the second to the other link. Under full load the headers are therefore spread over all
+eight tiles, and every tile stays near half its copy rate. A tile whose link is busy fills its copy buffer, stops
+picking and returns no credit, so the search passes it by.
 
 A tile holds ``TILE_CREDITS`` (3) headers from its input register on: the input register and the two slots. A
 credit returns on the edge of a header's last pick, and the next header on that credit reaches the input register
@@ -289,7 +294,9 @@ capturing edge.
 The table works every crossing through with ideal clocks in shift mode, where the edges are at 0, 1.25, 2.5 and
 3.75 ns in a 5 ns period. The setup margin runs from the moment the latch output can last have changed to the
 capture edge, and the hold margin from the capture edge to the moment it can next change. Cell delays, skew and
-uncertainty come off these figures in the shift-mode timing runs, which have not been run yet.
+uncertainty come off these figures in sign-off's shift-mode timing. On run N (release 1.0) it leaves no negative
+slack at either level, with setup 0.0 ps at SS and hold +7.0 ps at FF in the top, and flat timing across both
+levels gives the same figures.
 
 ===== ========= ======== =============== ====== ======== ============= ============= ====================
 Group Direction Latch    Open (ns)       Launch Capture  Setup (ns)    Hold (ns)     Bit captured
@@ -382,8 +389,8 @@ merges, the port maps, the link output registers, the counters and the core side
 reset, and not earlier from the raw reset, because that would change them in mid-cycle at a neighbour's
 synchronous input. The credit counters return to ``TILE_CREDITS`` on the same edge on which the tiles reset, and
 ``in_credit`` is a tile register cleared on that edge, so no credit is returned during or just after a reset. A
-register request that meets the reset is held in the ``clk_reg`` domain and performed after the core leaves
-reset.
+register request that the core has not performed when it enters reset is held in the ``clk_reg`` domain and
+performed after the core leaves reset.
 
 A reset of the ``clk_reg`` domain alone clears the request and acknowledge registers of the ``clk_reg`` side and
 ``reg_rdata``. It does not touch the parser or queue-manager links.
@@ -447,10 +454,11 @@ outline                w x 1.1 w = core area                        80 x 88 um  
 pin density            560 pins on the long edge                    6.4 per um           7.5 per um
 ====================== ============================================ ==================== ====================
 
-All figures in the table are estimates until the first full pass. The tile flow's floorplan already uses a core
-of 68.3 x 75.1 um. The 560 pins are the 549 data and status ports, ``clk``, ``rst_n``, ``scan_en`` and the
-eight scan ports. Every other M4 track (48 nm pitch) and every other M6 track (64 nm) gives 18.2 pin tracks per
-um along the edge.
+All figures in the table are estimates. The tile flow takes the growth as 8.5%, the growth from placement to
+routing in tile pass 1, and the outline fixed at RTL freeze has a core of 66.366 x 73.170 um (4,856 um2), which
+the routed tile of run N fills to 54.2%. The 560 pins are the 549 data and status ports, ``clk``, ``rst_n``,
+``scan_en`` and the eight scan ports. Every other M4 track (48 nm pitch) and every other M6 track (64 nm) gives
+18.2 pin tracks per um along the edge.
 
 All 560 pins sit on the spine edge on M4 and M6, ingress in the half nearer the south and egress in the half
 nearer the north, in bit order, so that the top's link selects and merge registers line up with them. At 7.5

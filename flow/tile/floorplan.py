@@ -31,8 +31,8 @@ def master_area(name):
 # Size the core for the routed utilization
 #   routed area = (synthesized area + scan growth) x (1 + tree and repair growth) + taps
 #   scan growth = flops x (SDFHx1 - DFFHQNx1), exactly what 2_scan_swap adds (about 11%)
-#   tree, repair and hold buffers are taken as 12% of the scan netlist, the growth
-#   from placement to routing on a block that meets its clock
+#   tree, repair and hold buffers are taken as 8.5% of the scan netlist, the growth
+#   from placement to routing in tile pass 1
 #   taps: two end caps and one tap each 25 um in every row
 #   core area = routed area / target utilization
 utilization = float(os.environ.get("TILE_UTILIZATION", "0.54"))
