@@ -51,6 +51,13 @@ module mce_tb;
   localparam real SHIFT_PERIOD_NS = 5.0;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int REG_RESET_CYCLES = 4;
+
+  // Mid-session shifts and the return from them, in clk_core and clk_reg cycles
+  localparam int MID_SHIFTS = 5;
+  localparam int MID_SHIFT_MIN = 100;
+  localparam int MID_SHIFT_MAX = 300;
+  localparam int RETURN_CORE_CYCLES = 18;
+  localparam int RETURN_REG_CYCLES = 6;
   localparam longint FOREVER = 64'h7FFF_FFFF_FFFF_FFFF;
 
   localparam byte STATE_FREE = 0;
@@ -388,17 +395,83 @@ module mce_tb;
       forever #(core_half) clk_core = !clk_core;
       begin
         // Offset clk_reg so that its edges walk across clk_core
-        if (!shift_run) #(1.37);
+        #(1.37);
         forever #(reg_half) clk_reg = !clk_reg;
       end
     join_none
-    if (shift_run) begin
-      fork
-        begin #(1.25); forever #(SHIFT_PERIOD_NS / 2.0) clk_shift_1 = !clk_shift_1; end
-        begin #(2.5); forever #(SHIFT_PERIOD_NS / 2.0) clk_shift_2 = !clk_shift_2; end
-        begin #(3.75); forever #(SHIFT_PERIOD_NS / 2.0) clk_shift_3 = !clk_shift_3; end
-      join_none
+  endtask
+
+  // Clocks of the shift run, which stops them low and starts them again at other periods
+  bit shift_clocks_on;
+  bit functional_clocks_on;
+  int clocks_running;
+
+  // Run the shift clocks from one process in quarter periods
+  // Each cycle starts with the clk_core and clk_reg edge. Once stopped, clk_shift_2 and clk_shift_3 complete
+  // their last pulses, so clk_shift_3 gives the last edge as in Interface, Test modes.
+  task automatic shift_clocks();
+    real quarter;
+    quarter = SHIFT_PERIOD_NS / 4.0;
+    clocks_running++;
+    #(SHIFT_PERIOD_NS / 2.0);
+    while (shift_clocks_on) begin
+      clk_core = 1;
+      clk_reg = 1;
+      clk_shift_2 = 0;
+      #(quarter);
+      clk_shift_1 = 1;
+      clk_shift_3 = 0;
+      #(quarter);
+      clk_core = 0;
+      clk_reg = 0;
+      clk_shift_2 = 1;
+      #(quarter);
+      clk_shift_1 = 0;
+      clk_shift_3 = 1;
+      #(quarter);
     end
+    clk_shift_2 = 0;
+    #(quarter);
+    clk_shift_3 = 0;
+    clocks_running--;
+  endtask
+
+  // Run one functional clock, each cycle rising after its first half and ending low
+  task automatic functional_clock(input bit register, input real delay, input real half);
+    clocks_running++;
+    #(delay);
+    while (functional_clocks_on) begin
+      #(half);
+      if (register) clk_reg = 1;
+      else clk_core = 1;
+      #(half);
+      if (register) clk_reg = 0;
+      else clk_core = 0;
+    end
+    clocks_running--;
+  endtask
+
+  task automatic start_shift_clocks();
+    shift_clocks_on = 1;
+    fork
+      shift_clocks();
+    join_none
+  endtask
+
+  task automatic start_functional_clocks(input real reg_delay);
+    functional_clocks_on = 1;
+    fork
+      functional_clock(0, 0.0, core_period_ns / 2.0);
+      functional_clock(1, reg_delay, reg_period_ns / 2.0);
+    join_none
+  endtask
+
+  // Stop every clock low, each after its current cycle
+  task automatic stop_clocks();
+    shift_clocks_on = 0;
+    functional_clocks_on = 0;
+    wait (clocks_running == 0);
+    #(1.0);
   endtask
 
   // Reset tracking
@@ -1429,6 +1502,83 @@ module mce_tb;
     check_counters("fairness");
   endtask
 
+  // Shift random data through the chains from functional mode
+  // The clocks stop low before test_mode and scan_en change, because each tile's clock mux would pass a glitch.
+  // No output is judged from here until each reset has acted, because the shift leaves every register of the
+  // scanned netlist at random.
+  task automatic shift_random(input int cycles);
+    stop_clocks();
+    core_checking = 0;
+    reg_checking = 0;
+    stop_sources();
+    junk_inputs = 1;
+
+    // Hold off the design's assertions as for the 0101 shift
+    $assertcontrol(4, 14);
+    test_mode = 1;
+    #(1.0);
+    scan_en = 1;
+    scan_in = TOP_SCAN_CHAINS'(random32());
+    #(1.0);
+    start_shift_clocks();
+    for (int i = 0; i < cycles; i++) begin
+      @(negedge clk_core);
+      scan_in = TOP_SCAN_CHAINS'(random32());
+      reg_req = 1'(random32());
+      reg_write = 1'(random32());
+      reg_addr = 8'(random32());
+      reg_wdata = random32();
+    end
+  endtask
+
+  // Return from shift to functional mode through both resets
+  // The clocks stop, scan_en and test_mode fall, both resets are asserted, and each clock then runs at its
+  // functional period while its reset is low. The first accesses come in the first cycle after each reset
+  // ends: headers on both parser links, and a map write on the register port, read back.
+  task automatic return_to_functional(input string what);
+    int entry;
+    int other;
+    logic [31:0] value;
+    stop_clocks();
+    scan_en = 0;
+    test_mode = 0;
+    #(1.0);
+    rst_core_n = 0;
+    rst_reg_n = 0;
+    #(1.0);
+    shift_done = 1;
+    core_period_ns = period_ns;
+    reg_period_ns = REG_PERIOD_NS;
+    entry = random_below(ENTRIES);
+    other = (entry + 1 + random_below(ENTRIES - 1)) % ENTRIES;
+    value = 32'h100 | 32'(random_below(256));
+    start_functional_clocks(random_below(400) / 100.0);
+    fork
+      begin
+        repeat (RETURN_CORE_CYCLES) @(posedge clk_core);
+        #(core_period_ns * (10 + random_below(80)) / 100.0);
+        rst_core_n = 1;
+        junk_inputs = 0;
+        ready_mode = READY_RANDOM;
+        ready_percent = 70;
+        send(0, SET_MIXED, 30, 0, 100);
+        send(1, SET_RANDOM, 30, 0, 100);
+      end
+      begin
+        repeat (RETURN_REG_CYCLES) @(posedge clk_reg);
+        #(reg_period_ns * (10 + random_below(80)) / 100.0);
+        reg_req = 0;
+        rst_reg_n = 1;
+        register_write(8'(entry), value);
+        expect_read(8'(entry), value, {what, ", map write right after both resets"});
+        expect_read(8'(other), 0, {what, ", map entry after both resets"});
+      end
+    join
+    if (!failed) $display("shift: both resets released by %0t, %0d headers lost, traffic from the first cycle", $realtime, headers_lost);
+    wait_drained(4000, what);
+    check_counters(what);
+  endtask
+
   task automatic run_shift();
     // RTL has no chains yet and a scanned netlist shifts the pattern, so only
     // what holds on both is checked: each scan_out bit either never changes,
@@ -1496,16 +1646,9 @@ module mce_tb;
     end
     if (!failed) $display("shift: %0d scan outputs alternating, %0d constant", count_nonzero(changes), TOP_SCAN_CHAINS - count_nonzero(changes));
 
-    // Leave test mode and start again from both resets
-    // The core monitor turns the design's assertions back on once the core reset has reached every register,
-    // because the shift has left pattern bits in the credit counters. The tile clocks switch while clk_core is low.
-    if (!failed) $display("shift: functional mode again, both resets, then traffic with every copy checked");
-    scan_en = 0;
-    test_mode = 0;
-    shift_done = 1;
-    random_start();
-
-    // Fill every tile while the links are held, then drain
+    // Leave shift for functional mode through both resets, then fill every tile while the links are held, and drain
+    if (!failed) $display("shift: clocks stopped, functional mode at %0.3f ns, both resets", period_ns);
+    return_to_functional("after the 0101 shift");
     load_map(MAP_UNIFORM, 1);
     ready_mode = READY_LOW;
     send(0, SET_FULL, 40, 0, 100);
@@ -1517,6 +1660,37 @@ module mce_tb;
     send(1, SET_MIXED, 150, 0, 90);
     wait_drained(20000, "after the shift");
     check_counters("after the shift");
+
+    // Shift random data in mid-session, every second time with traffic in flight
+    for (int pass = 1; pass <= MID_SHIFTS; pass++) begin
+      int cycles;
+      string what;
+      string start;
+      cycles = MID_SHIFT_MIN + random_below(MID_SHIFT_MAX - MID_SHIFT_MIN + 1);
+      what = $sformatf("after shift %0d", pass);
+      start = "from idle";
+      if (pass % 2 == 0) begin
+        ready_mode = READY_RANDOM;
+        ready_percent = 50;
+        send(0, SET_FULL, 100000, 0, 90);
+        send(1, SET_MIXED, 100000, 0, 90);
+        wait_core(100 + random_below(100));
+        start = "from mid-traffic";
+      end
+      if (!failed) $display("shift %0d of %0d: %0d cycles of random data, entered %s", pass, MID_SHIFTS, cycles, start);
+      shift_random(cycles);
+      return_to_functional(what);
+
+      // Program the maps and run checked traffic
+      load_map(pass == 3 ? MAP_UNEQUAL : MAP_UNIFORM, pass != 3);
+      ready_mode = READY_RANDOM;
+      ready_percent = 40 + 10 * pass;
+      withdraw_percent = '{10, 10};
+      send(0, SET_RANDOM, 120, 0, 80);
+      send(1, pass % 2 == 0 ? SET_FULL : SET_MIXED, 120, 0, 80);
+      wait_drained(20000, what);
+      check_counters(what);
+    end
   endtask
 
   // Back-pressure on the queue-manager links
@@ -1812,10 +1986,14 @@ module mce_tb;
     // selects the immediate assertion types (simple, observed and final).
     $assertcontrol(4, 14);
 
-    start_clocks();
+    shift_clocks_on = 0;
+    functional_clocks_on = 0;
+    clocks_running = 0;
     if (shift_run) begin
+      start_shift_clocks();
       run_shift();
     end else begin
+      start_clocks();
       random_start();
       case (test_name)
         "workload": run_workload();
