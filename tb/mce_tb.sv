@@ -53,7 +53,7 @@ module mce_tb;
   localparam int REG_RESET_CYCLES = 4;
 
   // Mid-session shifts and the return from them, in clk_core and clk_reg cycles
-  localparam int MID_SHIFTS = 5;
+  localparam int MID_SHIFTS = 6;
   localparam int MID_SHIFT_MIN = 100;
   localparam int MID_SHIFT_MAX = 300;
   localparam int RETURN_CORE_CYCLES = 18;
@@ -251,6 +251,7 @@ module mce_tb;
   int drive_vector [2];
   int drive_sideband [2];
   bit junk_inputs;
+  bit ready_in_shift;
 
   // Queue-manager link readiness
   localparam int READY_LOW = 0;
@@ -406,33 +407,32 @@ module mce_tb;
   bit functional_clocks_on;
   int clocks_running;
 
-  // Run the shift clocks from one process in quarter periods
-  // Each cycle starts with the clk_core and clk_reg edge. Once stopped, clk_shift_2 and clk_shift_3 complete
-  // their last pulses, so clk_shift_3 gives the last edge as in Interface, Test modes.
-  task automatic shift_clocks();
-    real quarter;
-    quarter = SHIFT_PERIOD_NS / 4.0;
+  // Give a shift-mode clock its level at a quarter-period step
+  // A clock rises only while the shift clocks run, and one that is high always completes its pulse.
+  function automatic logic shift_level(input logic level, input int quarter_index, input int phase);
+    case ((quarter_index - phase) & 3)
+      0: return shift_clocks_on;
+      2: return 1'b0;
+      default: return level;
+    endcase
+  endfunction
+
+  // Run the shift clocks from one process in quarter periods, clk_shift_g a quarter g behind clk_core
+  // The first step names the quarter at which the clocks start, and they stop wherever shift_clocks_on falls.
+  task automatic shift_clocks(input int first_quarter);
+    int quarter_index;
+    quarter_index = first_quarter;
     clocks_running++;
     #(SHIFT_PERIOD_NS / 2.0);
-    while (shift_clocks_on) begin
-      clk_core = 1;
-      clk_reg = 1;
-      clk_shift_2 = 0;
-      #(quarter);
-      clk_shift_1 = 1;
-      clk_shift_3 = 0;
-      #(quarter);
-      clk_core = 0;
-      clk_reg = 0;
-      clk_shift_2 = 1;
-      #(quarter);
-      clk_shift_1 = 0;
-      clk_shift_3 = 1;
-      #(quarter);
+    while (shift_clocks_on || clk_core || clk_shift_1 || clk_shift_2 || clk_shift_3) begin
+      clk_core = shift_level(clk_core, quarter_index, 0);
+      clk_reg = clk_core;
+      clk_shift_1 = shift_level(clk_shift_1, quarter_index, 1);
+      clk_shift_2 = shift_level(clk_shift_2, quarter_index, 2);
+      clk_shift_3 = shift_level(clk_shift_3, quarter_index, 3);
+      #(SHIFT_PERIOD_NS / 4.0);
+      quarter_index++;
     end
-    clk_shift_2 = 0;
-    #(quarter);
-    clk_shift_3 = 0;
     clocks_running--;
   endtask
 
@@ -451,10 +451,10 @@ module mce_tb;
     clocks_running--;
   endtask
 
-  task automatic start_shift_clocks();
+  task automatic start_shift_clocks(input int first_quarter);
     shift_clocks_on = 1;
     fork
-      shift_clocks();
+      shift_clocks(first_quarter);
     join_none
   endtask
 
@@ -704,7 +704,7 @@ module mce_tb;
       READY_PATTERN: for (int k = 0; k < 4; k++) ready[k] = ready_pattern[(pulse_count + k * pattern_stagger) % pattern_length];
       default: ready = 4'b0000;
     endcase
-    if (junk_inputs) ready = 4'(random32());
+    if (junk_inputs && !ready_in_shift) ready = 4'(random32());
     {qm3_ready, qm2_ready, qm1_ready, qm0_ready} = ready;
   end
 
@@ -1504,14 +1504,18 @@ module mce_tb;
 
   // Shift random data through the chains from functional mode
   // The clocks stop low before test_mode and scan_en change, because each tile's clock mux would pass a glitch.
-  // No output is judged from here until each reset has acted, because the shift leaves every register of the
-  // scanned netlist at random.
-  task automatic shift_random(input int cycles);
+  // They start at the given quarter of the shift period and stop after 0 to 3 shift-clock edges that follow the
+  // last clk_core edge. The parser links and the register port carry random data, and every qm*_ready is held
+  // high, which leaves the tiles lightly loaded at the stop. No output is judged from here until each reset has
+  // acted, because the shift leaves every register of the scanned netlist at random.
+  task automatic shift_random(input int cycles, input int first_quarter, input int last_edges);
     stop_clocks();
     core_checking = 0;
     reg_checking = 0;
     stop_sources();
     junk_inputs = 1;
+    ready_in_shift = 1;
+    ready_mode = READY_HIGH;
 
     // Hold off the design's assertions as for the 0101 shift
     $assertcontrol(4, 14);
@@ -1520,15 +1524,22 @@ module mce_tb;
     scan_en = 1;
     scan_in = TOP_SCAN_CHAINS'(random32());
     #(1.0);
-    start_shift_clocks();
-    for (int i = 0; i < cycles; i++) begin
-      @(negedge clk_core);
-      scan_in = TOP_SCAN_CHAINS'(random32());
-      reg_req = 1'(random32());
-      reg_write = 1'(random32());
-      reg_addr = 8'(random32());
-      reg_wdata = random32();
-    end
+    start_shift_clocks(first_quarter);
+    fork
+      begin
+        repeat (cycles) @(posedge clk_core);
+        #(SHIFT_PERIOD_NS / 4.0 * (last_edges + 0.5));
+        shift_clocks_on = 0;
+      end
+      for (int i = 0; i < cycles; i++) begin
+        @(negedge clk_core);
+        scan_in = TOP_SCAN_CHAINS'(random32());
+        reg_req = 1'(random32());
+        reg_write = 1'(random32());
+        reg_addr = 8'(random32());
+        reg_wdata = random32();
+      end
+    join
   endtask
 
   // Return from shift to functional mode through both resets
@@ -1559,6 +1570,7 @@ module mce_tb;
         #(core_period_ns * (10 + random_below(80)) / 100.0);
         rst_core_n = 1;
         junk_inputs = 0;
+        ready_in_shift = 0;
         ready_mode = READY_RANDOM;
         ready_percent = 70;
         send(0, SET_MIXED, 30, 0, 100);
@@ -1661,12 +1673,16 @@ module mce_tb;
     wait_drained(20000, "after the shift");
     check_counters("after the shift");
 
-    // Shift random data in mid-session, every second time with traffic in flight
+    // Shift random data in mid-session, every second time with traffic in flight, with each order of the last edges
     for (int pass = 1; pass <= MID_SHIFTS; pass++) begin
       int cycles;
+      int first_quarter;
+      int last_edges;
       string what;
       string start;
       cycles = MID_SHIFT_MIN + random_below(MID_SHIFT_MAX - MID_SHIFT_MIN + 1);
+      first_quarter = random_below(4);
+      last_edges = (pass - 1) % 4;
       what = $sformatf("after shift %0d", pass);
       start = "from idle";
       if (pass % 2 == 0) begin
@@ -1677,8 +1693,9 @@ module mce_tb;
         wait_core(100 + random_below(100));
         start = "from mid-traffic";
       end
-      if (!failed) $display("shift %0d of %0d: %0d cycles of random data, entered %s", pass, MID_SHIFTS, cycles, start);
-      shift_random(cycles);
+      if (!failed) $display("shift %0d of %0d: %0d cycles of random data, entered %s, clocks started at quarter %0d and stopped after %0d shift-clock edges past clk_core",
+               pass, MID_SHIFTS, cycles, start, first_quarter, last_edges);
+      shift_random(cycles, first_quarter, last_edges);
       return_to_functional(what);
 
       // Program the maps and run checked traffic
@@ -1890,6 +1907,7 @@ module mce_tb;
     drive_vector = '{0, 0};
     drive_sideband = '{0, 0};
     junk_inputs = 1;
+    ready_in_shift = 0;
     ready_mode = READY_LOW;
     ready_mask = 4'b0000;
     ready_percent = 100;
@@ -1990,7 +2008,7 @@ module mce_tb;
     functional_clocks_on = 0;
     clocks_running = 0;
     if (shift_run) begin
-      start_shift_clocks();
+      start_shift_clocks(0);
       run_shift();
     end else begin
       start_clocks();
