@@ -1516,9 +1516,6 @@ module mce_tb;
     junk_inputs = 1;
     ready_in_shift = 1;
     ready_mode = READY_HIGH;
-
-    // Hold off the design's assertions as for the 0101 shift
-    $assertcontrol(4, 14);
     test_mode = 1;
     #(1.0);
     scan_en = 1;
@@ -1564,6 +1561,7 @@ module mce_tb;
     other = (entry + 1 + random_below(ENTRIES - 1)) % ENTRIES;
     value = 32'h100 | 32'(random_below(256));
     start_functional_clocks(random_below(400) / 100.0);
+    if (!failed) $display("shift: both resets asserted with the clocks stopped, clk_core and clk_reg started at %0t", $realtime);
     fork
       begin
         repeat (RETURN_CORE_CYCLES) @(posedge clk_core);
@@ -1622,11 +1620,7 @@ module mce_tb;
       fail($sformatf("register reset in test mode left reg_rdata %h, reg_ack %b", reg_rdata, reg_ack));
     rst_reg_n = 1;
 
-    // Stop judging the credit accounting for the shift. The chains shift
-    // through every tile's credit return, so the top counts pattern bits.
-    // Only the design's immediate assertions are held off, the bench's own
-    // stay on.
-    $assertcontrol(4, 14);
+    // Shift 0101 into every chain
     scan_en = 1;
     pattern = 0;
     for (int c = 0; c < TOP_SCAN_CHAINS; c++) begin
