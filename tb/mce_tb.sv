@@ -546,7 +546,6 @@ module mce_tb;
       core_reset_edges++;
       if (core_reset_edges >= CORE_RESET_ENTRY) begin
         core_checking = 1;
-        $assertcontrol(3, 14);
         for (int l = 0; l < 2; l++)
           if (pl_ready[l] !== 1'b0) fail($sformatf("pl%0d_ready high %0d edges into a core reset", l, core_reset_edges));
         for (int k = 0; k < 4; k++)
@@ -1608,9 +1607,6 @@ module mce_tb;
     rst_core_n = 1;
     rst_reg_n = 1;
 
-    // Test mode bypasses the synchronizer, so the reset has passed the
-    // distribution flops well within its four cycles
-    $assertcontrol(3, 14);
     repeat (2) @(negedge clk_reg);
     register_write(8'h01, 32'h1A5);
     expect_read(8'h01, 32'h1A5, "test mode");
@@ -1987,17 +1983,7 @@ module mce_tb;
     for (int set = SET_WORKLOAD; set <= SET_WRAP; set++)
       if (set_count(set) == 0) fail($sformatf("vector set %0d is empty, tests/cases not read", set));
 
-    // Hold off the design's assertions until a core reset has reached them.
-    // The reset synchronizer, the distribution flops of the top and of every
-    // tile, and the credit counts all start at random, so the credit counter
-    // can see its reset released while its count and the tile's returns are
-    // still random. The entry depth covers both sides, whose resets pass the
-    // same synchronizer and one distribution flop each. The bench's own
-    // assertions are gated by their own conditions and stay on.
-    // $assertcontrol takes literal arguments here: 4 is off and 3 on, and 14
-    // selects the immediate assertion types (simple, observed and final).
-    $assertcontrol(4, 14);
-
+    // Start the clocks
     shift_clocks_on = 0;
     functional_clocks_on = 0;
     clocks_running = 0;
