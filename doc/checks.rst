@@ -363,12 +363,14 @@ Run                                                             Traffic and resu
                                                                 fairness between the parser links
 ``+test=back_pressure``                                         back-pressure on the queue-manager links (below)
 ``+test=shift``                                                 register port in test mode, 0101 into every chain,
-                                                                then functional traffic after both resets
+                                                                then six shifts of random data in mid-session,
+                                                                each left through both resets (Shift run, below)
 =============================================================== ==================================================
 
-On the RTL of commit 36fa845, ``signoff run signoff/mce_top.toml -D 'tile_model=rtl/tile/*.sv' --only
-lock,design,bench,coverage,mutants`` passed every run. The workload run gave 4,000 copies and 2,000 headers per
-1,000 cycles and the latency run 7 cycles. Coverage reached 100% of 366 lines and of 165 branches. The mutants
+On the RTL and testbench of commit 5e23248, ``signoff run signoff/mce_top.toml -D 'tile_model=rtl/tile/*.sv'
+--only lock,design,bench,coverage,mutants`` passed every run (runs, Credit counter guard). The workload run gave
+4,000 copies and 2,000 headers per 1,000 cycles and the latency run 7 cycles. Coverage reached 100% of 374 lines
+and of 168 branches. The mutants
 check caught 29 of 30 mutants drawn over all modules (one more was proved equivalent) and 19 of 20 in control
 logic. The two survivors are discussed below.
 
@@ -405,14 +407,42 @@ counters                  clk_reg  each counter read back against the bench's co
 ========================= ======== ===================================================== ==============================
 
 The credit counter's two immediate assertions (``credit spent with none left`` and ``credit returned beyond the
-limit``) are guarded by the counter's reset input only. That input comes from a reset register that starts at a
-random value, as do the count and the tiles' credit returns, so the assertions mean nothing until a core reset has
-reached the counter. The bench therefore switches off the design's immediate assertions, and only those
-(``$assertcontrol`` with the immediate assertion types), from time zero until the core reset has been low for 5
-``clk_core`` edges, and in the shift run from the start of shifting until the next core reset has done the same.
-The bench's own assertions are concurrent and stay on. The back-pressure run then shows that the guard holds: the
-number of headers that the engine takes with every link held depends on every credit counter starting from
-``TILE_CREDITS``, and it is checked after the random start and again after a core reset in mid-traffic.
+limit``) judge only once a core reset has reached the count and the tile's credit return. Power-up and a scan
+shift leave the count, the tiles' ``in_credit`` registers and the reset registers at any value, so the counter
+keeps a flag that simulation alone sees (it stands outside ``SYNTHESIS``). ``scan_en`` clears the flag, and it is
+set once the counter's reset input has been low on two ``clk_core`` edges in a row. The second low was loaded from
+the early core reset, which each tile's reset register loads on the same edge, so the tile's credit return has
+been reset as well. The flag starts at 0, so the design's assertions are on in every run from time zero, and the
+bench holds none of them off. The back-pressure run also shows that every credit counter starts from
+``TILE_CREDITS``: the number of headers that the engine takes with every link held depends on it, and it is
+checked after the random start and again after a core reset in mid-traffic.
+
+Shift run
+~~~~~~~~~
+
+The shift run resets the register port through the test-mode bypass and accesses it, then shifts 0101 into every
+chain for 2,000 cycles at 5 ns with the four phase clocks. Each ``scan_out`` bit must either stay constant or
+alternate through the last quarter of the shift (the RTL has no chains, the scanned netlist has), and the power
+window of the shift variant comes from this part.
+
+It then leaves shift in the order of Integration notes, Clocks and Resets: the clocks stop low, ``scan_en`` and
+``test_mode`` fall, both resets are asserted, and ``clk_core`` (0.888 ns) and ``clk_reg`` (4 ns) run while
+``rst_core_n`` is held low for 18 ``clk_core`` cycles and ``rst_reg_n`` for 6 ``clk_reg`` cycles. Headers are
+offered on both parser links in the first cycle after the core reset, and a map write is made and read back in
+the first cycle after the register reset, while another map entry must read 0. Every tile is then filled with the
+links held and drained, and the counters are read.
+
+The run then enters shift six more times, every second time from mid-traffic. Each shift lasts 100 to 300
+``clk_core`` cycles, drawn from the seed, with random data on ``scan_in``, the parser links and the register port
+and every ``qm*_ready`` high. Its clocks start at a random quarter of the 5 ns period and stop after 0, 1, 2 and 3
+shift-clock edges past the last ``clk_core`` edge, in turn. Each shift is left as above and followed by checked
+traffic and a counter read. No output is judged from the start of a shift until each reset has acted.
+
+On the RTL of commit 36fa845, whose assertions a reset register alone guarded, this run fails on the second
+``clk_core`` edge after the first mid-session shift with ``credit returned beyond the limit`` in
+``u_ingress.g_credit[1].u_credit``, while the counter's reset input still holds the value that the shift left.
+The RTL has no chains, so there a shift runs the logic on the staggered clocks with both resets held high. The
+record of the change is in the runs (Credit counter guard).
 
 Back-pressure run
 ~~~~~~~~~~~~~~~~~
@@ -497,8 +527,8 @@ cannot fire in sign-off. The checks are written for a four-state simulator as we
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-Two of the top's mutants survive every run in the mutants check on the RTL of commit 36fa845 (numbers as that
-check draws them). Both are equivalent, by the following arguments, so no test can catch them:
+Two of the top's mutants survive every run in the mutants check on the RTL of commit 5e23248, as on that of
+commit 36fa845 (numbers as that check draws them). Both are equivalent, by the following arguments, so no test can catch them:
 
 ====== ================================== ==================================================================
 Mutant Change                             Why no output can change

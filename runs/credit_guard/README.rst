@@ -1,0 +1,102 @@
+Credit counter guard
+====================
+
+The only RTL change after the freeze at commit ``36fa845``. It touches no cell: the top's synthesized netlist is
+byte for byte the same, so the released layout (run N) stands.
+
+Cause
+-----
+
+Leaving scan shift in the legal order (clocks stopped, ``scan_en`` and ``test_mode`` to 0, both resets asserted,
+each clock run while its reset is low) fired the credit counter's immediate assertion ``credit returned beyond
+the limit`` on one of the first ``clk_core`` edges, before the synchronized reset had reached the ingress unit.
+Both assertions of ``mce_credit_counter`` were guarded only by the counter's ``reset_n``, the output of a reset
+register. That register, the count and the tiles' ``in_credit`` registers hold any value after power-up or a
+shift, so ``reset_n`` could read 1 with the count at ``TILE_CREDITS`` and ``in_credit`` high. The top testbench
+had hidden this by switching the design's immediate assertions off from time zero and from the start of each
+shift until a core reset had acted.
+
+The testbench's shift run now leaves shift in that order after the 0101 shift and after six shifts of random data
+in mid-session, with the design's assertions on throughout (doc/checks.rst, Shift run). On the RTL of commit
+``36fa845`` with the testbench of commit ``5e23248``,
+``signoff run signoff/mce_top.toml -D 'tile_model=rtl/tile/*.sv' --only design,bench`` gave::
+
+   FAIL  bench        18 of 19 items passed, 60 s
+           fail run/test=shift: %Error: mce_credit_counter.sv:36: Assertion failed in
+           mce_tb.dut.u_ingress.g_credit[1].u_credit: credit returned beyond the limit
+
+   shift 1 of 6: 245 cycles of random data, entered from idle, clocks started at quarter 1 and stopped after 0 shift-clock edges past clk_core
+   shift: both resets asserted with the clocks stopped, clk_core and clk_reg started at 13455080
+   [13456000] %Error: mce_credit_counter.sv:36: Assertion failed in mce_tb.dut.u_ingress.g_credit[1].u_credit: credit returned beyond the limit
+
+The other eleven runs passed, since sign-off starts the RTL with every register at 0. From random initial
+states (``random_starts.txt``) the same RTL failed 37 of 48 runs, most at time zero, with one of the two
+assertions.
+
+Fix
+---
+
+Commit ``b284c6a``. The assertions judge only while a flag is set that ``scan_en`` clears and that is set once the
+counter's ``reset_n`` has been low on two ``clk_core`` edges in a row. The second low was loaded from the early
+core reset, which each tile's reset register loads on the same edge, so the count, ``tile_valid`` and the tile's
+``in_credit`` have all been reset. One low edge is not enough, because the unit's and the tile's reset registers
+start from independent values. The flag starts at 0, which covers time zero, so the testbench no longer holds any
+assertion off (commits ``d9664ff`` and ``5e23248``). The counter takes ``scan_en`` from the ingress unit.
+
+The flags and the assertions stand outside ``SYNTHESIS``. With the flags visible to synthesis they were removed
+as unloaded, but the renumbering moved ABC's mapping:
+
+=================================================== ================== ======================== ==================
+Top synthesis (``make top-synth``)                  RTL                ``1_synth.v`` sha256     RVT cells
+=================================================== ================== ======================== ==================
+frozen RTL                                          ``36fa845``        ``574c47c3be869afd``     14,342
+guard visible to synthesis                          trial              ``9774d05dae9f4272``     14,796
+guard outside ``SYNTHESIS`` (with the tile's views) ``b284c6a``        ``574c47c3be869afd``     14,342
+=================================================== ================== ======================== ==================
+
+Sign-off's design check passes on it (``rtl/tool_switches``: 0 places where one tool reads other code than
+another, assertions aside).
+
+Runs after the fix
+------------------
+
+=============================================================== ===============================================
+Run                                                             Result
+=============================================================== ===============================================
+tile flow, ``make tile-final tile-abstract`` from an empty      27 minutes; ``6_final.odb`` sha256
+folder (tile inputs of commit ``b284c6a``)                      ``463a4c708bc29211`` and ``6_final.v``
+                                                                ``464b76e997c0d18f``, both run N's
+tile sign-off, func (``signoff run signoff/mce_tile.toml``)     SIGNOFF PASS, 28 passed: equiv and rtl pass,
+                                                                setup +20.6 ps at SS, hold +15.8 / +15.8 /
+                                                                +15.6 ps at FF (func, shift, capture), IR
+                                                                0.078%, 4.10 mW, utilization 54.2%, lines and
+                                                                branches 100%, mutants 30 of 30 and 20 of 20
+tile sign-off, shift                                            SIGNOFF PASS, 28 passed: the same timing, IR
+                                                                0.061%, 1.97 mW
+top, ``--only lock,design,bench,coverage,mutants`` with the     SIGNOFF PARTIAL, 5 of 5 passed: 12 runs pass,
+tile's RTL (commit ``5e23248``)                                 lines 374 of 374, branches 168 of 168, mutants
+                                                                29 of 30 (one more proved equivalent) and 19 of
+                                                                20
+top, ``--only faults`` (commit ``5e23248``)                     4 of 4 faults caught (``tests/faults``)
+the credit refund fault (doc/checks.rst, Faults) planted        11 of 12 runs fail, 9 of them on a guarded
+in a copy of commit ``5e23248``, ``--only design,bench``        assertion (workload: ``credit spent with none
+                                                                left``), so the guard still lets them judge
+random initial states, every run at four seeds                  48 of 48 pass (``random_starts.txt``)
+four-state reset simulation of the top's RTL                    0 unknown control outputs in 448 samples
+(``checks/reset_sim.py top``, commit ``b284c6a``)
+=============================================================== ===============================================
+
+Not run
+-------
+
+The top's final database was not rebuilt, so none of the top's checks that read it ran again: gatesim, equiv,
+rtl and every layout and timing check. On this build machine the top's flow takes longer than 8 hours
+(runs/clean_run_4). What stands in for the top's equiv and rtl checks is the table above: the top's synthesized
+netlist of commit ``b284c6a`` is byte for byte that of the frozen RTL, which clean run 2 rebuilt byte for byte to
+run N's, and every later stage of run N's flow starts from it. Run N's equiv and rtl checks passed at release.
+
+The netlist simulation of the new parts of the shift run has not run, since it needs the top's final netlist. It
+now simulates about 22,000 ``clk_core`` cycles instead of about 3,350, which lengthens gatesim by an amount not
+measured. Sign-off's RTL runs start every register at 0, so only the random-start runs of this record judge the
+guard at time zero, and they ran outside sign-off. The mutants check reads the RTL without assertions, so no
+mutant reaches the guard.
