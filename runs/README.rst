@@ -57,6 +57,8 @@ Command (as the README gives it)        Result     Time
 
 ``.ci/run`` on another fresh clone of the same commit, with an empty ``HOME``: 7 passed, 0 failed, 1,020 s.
 ``.ci/run`` on a fresh clone of commit ``b96befb`` into an empty build folder, with an empty ``HOME``, while clean
-run 4's tile flow shared the machine: 7 passed, 0 failed, 1,592 s. The
+run 4's tile flow shared the machine: 7 passed, 0 failed, 1,592 s. ``.ci/run`` on a fresh clone of commit
+``2b72d82`` into an empty build folder, with an empty ``HOME``, while the top's flow shared the machine: 7 passed,
+0 failed, 883 s. The
 README's longer build commands (``make tile-final`` onwards) ran in the clean runs (runs/clean_run and
 runs/release); one uninterrupted ``make signoff`` with the top's touch-up stages has not run to its end.

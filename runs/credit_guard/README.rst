@@ -77,6 +77,8 @@ top, ``--only lock,design,bench,coverage,mutants`` with the     SIGNOFF PARTIAL,
 tile's RTL (commit ``5e23248``)                                 lines 374 of 374, branches 168 of 168, mutants
                                                                 29 of 30 (one more proved equivalent) and 19 of
                                                                 20
+top, the same with the routed tile's netlist as the tile        SIGNOFF PARTIAL, 5 of 5 passed, the same figures
+model (as the top's full sign-off simulates it)
 top, ``--only faults`` (commit ``5e23248``)                     4 of 4 faults caught (``tests/faults``)
 the credit refund fault (doc/checks.rst, Faults) planted        11 of 12 runs fail, 9 of them on a guarded
 in a copy of commit ``5e23248``, ``--only design,bench``        assertion (workload: ``credit spent with none
@@ -86,14 +88,42 @@ four-state reset simulation of the top's RTL                    0 unknown contro
 (``checks/reset_sim.py top``, commit ``b284c6a``)
 =============================================================== ===============================================
 
+Top flow after the fix
+----------------------
+
+``make signoff-top-build`` ran from 12:19 to 16:34 (4 hours 15 minutes, ``top_steps.txt``) at the inputs of
+commit ``2b72d82``, in the build folder that held the tile above and the top's ``1_synth.v``. The tile's
+``2_floorplan`` stage ran again, because a comment of ``flow/tile/floorplan.py`` had changed, and its output was
+the same, so no later tile stage ran. The top's stages ran as in run N:
+
+================================ =========================================================================
+Stage                            Result
+================================ =========================================================================
+``5_1_grt``                      overflow 23 after 30 rounds, as in run N
+``5_2_drt``                      41 minutes, 4 router markers, as in run N
+``5_3_eco`` to ``5_6_clock``     the routes of ``5_3_eco`` (twice), ``5_4_eco2`` and ``5_5_hold`` (once each)
+                                 stopped at a pin without access (DRT-1231) and then ran through, that of
+                                 ``5_6_clock`` at the first attempt; 3, 3, 2 and 2 router markers
+``5_7_hold``, ``5_8_hold``       22 clock leaf buffers moved, 0 router markers; the last hold judge gives
+                                 hold +7.0 ps at FF and setup 0.0 ps at SS in func, shift and capture, as
+                                 run N's sign-off
+``6_final``                      ``6_final.odb`` sha256 ``597db9e495ad609f`` and ``6_final.gds``
+                                 ``b14785633500b03c``, against run N's ``115228eab0981c8f`` and
+                                 ``ebbc41f17412be06``: the bytes differ, as clean run 2's did from
+                                 ``5_7_hold`` on (runs/release), while the GDS has run N's size to the byte
+================================ =========================================================================
+
+``signoff run signoff/mce_top.toml -D variant=func|shift`` on this layout started at 16:37, both variants side by
+side, and had not ended when this record was written.
+
 Not run
 -------
 
-The top's final database was not rebuilt, so none of the top's checks that read it ran again: gatesim, equiv,
-rtl and every layout and timing check. On this build machine the top's flow takes longer than 8 hours
-(runs/clean_run_4). What stands in for the top's equiv and rtl checks is the table above: the top's synthesized
-netlist of commit ``b284c6a`` is byte for byte that of the frozen RTL, which clean run 2 rebuilt byte for byte to
-run N's, and every later stage of run N's flow starts from it. Run N's equiv and rtl checks passed at release.
+The top's sign-off of the new RTL and testbench on a final database has not ended (above), so the top's equiv,
+rtl and gatesim checks have no result on the new RTL. The rebuilt layout is not byte for byte run N's, so even
+its result would speak for the rebuilt netlist and not for run N's. What stands in for run N's netlist is the
+synthesis table above: the top's synthesized netlist of commit ``b284c6a`` is byte for byte that of the frozen
+RTL, from which run N's flow started, and run N's equiv and rtl checks passed at release.
 
 The netlist simulation of the new parts of the shift run has not run, since it needs the top's final netlist. It
 now simulates about 22,000 ``clk_core`` cycles instead of about 3,350, which lengthens gatesim by an amount not
