@@ -159,6 +159,7 @@ module mce_tb;
   real reg_period_ns;
   int shift_cycles;
   bit shift_run;
+  bit shift_only;
   bit capture_run;
   bit shift_done;
   bit register_resets_after;
@@ -1648,6 +1649,9 @@ module mce_tb;
     end
     if (!failed) $display("shift: %0d scan outputs alternating, %0d constant", count_nonzero(changes), TOP_SCAN_CHAINS - count_nonzero(changes));
 
+    // End after the 0101 shift for the shift power run, so that every clock keeps its shift period
+    if (shift_only) return;
+
     // Leave shift for functional mode through both resets, then fill every tile while the links are held, and drain
     if (!failed) $display("shift: clocks stopped, functional mode at %0.3f ns, both resets", period_ns);
     return_to_functional("after the 0101 shift");
@@ -1958,6 +1962,7 @@ module mce_tb;
     random_state = 32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B);
     if (random_state == 0) random_state = 1;
     shift_run = test_name == "shift";
+    shift_only = $test$plusargs("shift_only");
     capture_run = mode_name == "capture";
     register_resets_after = $test$plusargs("register_resets");
     shift_done = 0;
