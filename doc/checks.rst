@@ -423,7 +423,8 @@ Shift run
 The shift run resets the register port through the test-mode bypass and accesses it, then shifts 0101 into every
 chain for 2,000 cycles at 5 ns with the four phase clocks. Each ``scan_out`` bit must either stay constant or
 alternate through the last quarter of the shift (the RTL has no chains, the scanned netlist has), and the power
-window of the shift variant comes from this part.
+window of the shift variant comes from this part. The shift variant's power run passes ``+shift_only``, which
+ends the run here, so that every clock keeps the shift period.
 
 It then leaves shift in the order of Integration notes, Clocks and Resets: the clocks stop low, ``scan_en`` and
 ``test_mode`` fall, both resets are asserted, and ``clk_core`` (0.888 ns) and ``clk_reg`` (4 ns) run while

@@ -113,20 +113,42 @@ Stage                            Result
                                  ``5_7_hold`` on (runs/release), while the GDS has run N's size to the byte
 ================================ =========================================================================
 
-``signoff run signoff/mce_top.toml -D variant=func|shift`` on this layout started at 16:37, both variants side by
-side, and had not ended when this record was written.
+``signoff run signoff/mce_top.toml -D variant=func|shift`` on this layout, both variants side by side from 16:37,
+at commit ``e57035b``:
+
+========================== =================================================================================
+Variant                    Result
+========================== =================================================================================
+func                       SIGNOFF PASS, 32 passed: equiv (7,175 registers and 1,127 outputs proved equal to
+                           the synthesized netlist), rtl (7,294 registers' next states and 1,127 outputs
+                           proved equal to the RTL of commit ``b284c6a``), gatesim, bench, coverage 100%,
+                           mutants 29 of 30 and 19 of 20, faults 4 of 4, setup 0.0 ps, hold +6.989 ps, cell
+                           area 6,355.9 um2, wire length 905,414 um, 65.91 mW, IR 1.447% VDD and 1.468% VSS.
+                           Every one of these figures is run N's
+shift, first run           SIGNOFF FAIL, 29 passed, the equiv, rtl and gatesim checks among them. power
+                           failed (``the workload test=shift runs clk_core at 0.888 ns, and the mode shift
+                           signs it off at 5 ns``, and the same for ``clk_reg`` at 4 ns), and ir and record
+                           failed with it
+shift, power and IR again  ``--only design,bench,power,ir`` after commit ``15f901a`` (the shift variant's power
+                           run passes ``+shift_only``, which ends the shift run after its 0101 shift): power 7
+                           of 7, 35.51 mW with every clock at 5 ns, IR 0.695% VDD and 0.639% VSS, as run N's
+shift, whole run again     SIGNOFF PASS, 32 passed (commit ``15f901a``): equiv, rtl and gatesim as above, power
+                           35.51 mW, IR 0.695% VDD and 0.639% VSS, as run N's
+========================== =================================================================================
+
+The first shift run showed that the new shift run had broken the shift variant's power check, since its return
+to functional mode runs ``clk_core`` and ``clk_reg`` at their functional periods. The release's shift run had kept
+every clock at 5 ns.
 
 Not run
 -------
 
-The top's sign-off of the new RTL and testbench on a final database has not ended (above), so the top's equiv,
-rtl and gatesim checks have no result on the new RTL. The rebuilt layout is not byte for byte run N's, so even
-its result would speak for the rebuilt netlist and not for run N's. What stands in for run N's netlist is the
-synthesis table above: the top's synthesized netlist of commit ``b284c6a`` is byte for byte that of the frozen
-RTL, from which run N's flow started, and run N's equiv and rtl checks passed at release.
+The rebuilt top is not byte for byte run N's, so its equiv and rtl checks prove the rebuilt netlist, not run N's.
+Run N's netlist rests on the synthesis table above: the top's synthesized netlist of commit ``b284c6a`` is byte
+for byte that of the frozen RTL, from which run N's flow started, and run N's equiv and rtl checks passed at
+release. The rebuilt top's cell area, wire length, slack, power and IR drop are run N's.
 
-The netlist simulation of the new parts of the shift run has not run, since it needs the top's final netlist. It
-now simulates about 22,000 ``clk_core`` cycles instead of about 3,350, which lengthens gatesim by an amount not
-measured. Sign-off's RTL runs start every register at 0, so only the random-start runs of this record judge the
-guard at time zero, and they ran outside sign-off. The mutants check reads the RTL without assertions, so no
-mutant reaches the guard.
+The shift run now simulates about 22,000 ``clk_core`` cycles instead of about 3,350. Its netlist simulation passed
+in gatesim on the rebuilt top (24 of 24 items in each variant). Sign-off's RTL runs start every register at 0, so
+only the random-start runs of this record judge the guard at time zero, and they ran outside sign-off. The mutants
+check reads the RTL without assertions, so no mutant reaches the guard.
