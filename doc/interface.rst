@@ -155,7 +155,7 @@ Reset            Minimum low time             What it clears
 
 ``pl*_ready`` and ``qm*_valid`` go low on the ``clk_core`` edge on which the core logic enters reset, and stay low until every stage behind them has left reset. Headers accepted and copies in flight up to the edge on which the core logic enters reset are lost. The queue manager can therefore see some copies of a header without its last copy, and must release packet bodies that it holds for such headers when it sees the engine's reset.
 
-A register request that arrives while the core domain is in reset waits, and is performed after the core domain leaves reset. A request that the core has not performed when it enters reset completes after it leaves reset. One that it has performed is acknowledged, even during the reset, and a map write performed that way is cleared by the reset.
+A register request that arrives while the core domain is in reset waits, and is performed after the core domain leaves reset. A request that the core has not performed when it enters reset completes after it leaves reset. One that it has performed is acknowledged, even during the reset, and a map write performed that way is cleared by the reset; if the reset cuts off its acknowledge, it is performed again after the reset.
 
 From the ``clk_reg`` edge on which the register domain enters reset, up to 4 edges after ``rst_reg_n`` falls, until the release, ``reg_ack`` is low and requests are ignored. A request raised before that edge counts as one in progress. A write that is in progress at that edge may or may not take effect, and is settled before the next access is acknowledged. After ``rst_reg_n`` is released the requester starts with ``reg_req`` low. A request raised after ``rst_reg_n`` is released is acknowledged up to 10 ``clk_reg`` cycles later than on an idle port, and up to 7 in test mode. A reset of the register domain alone does not disturb traffic on the parser and queue-manager links.
 

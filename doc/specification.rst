@@ -185,7 +185,7 @@ points its grant at the tile of its row that last received a header, so on an id
 E6 on the edge after E5 whichever tile made it. The first copy of a header therefore stands on its queue-manager
 link after E7, 7 ``clk_core`` cycles after the edge that accepted the header. An idle engine has nothing in
 flight when the header is accepted, and accepts no other header before its first copy stands on its link. A
-header for the other tile of its row in that time adds a cycle. The bound is 12 cycles (Interface,
+header for the other tile of its row accepted up to 3 cycles after it adds a cycle. The bound is 12 cycles (Interface,
 Queue-manager links), so 5 cycles are spare. A spare cycle may become a register stage on ingress if placed
 timing needs one, never between E6 and E7 or on their flag's wire (see Flow control between E6 and E7). The testbench run ``+test=latency`` measures it on tile 0 and gives 7 in the bench check of
 ``signoff run signoff/mce_top.toml --only design,bench``.
@@ -390,7 +390,7 @@ reset, and not earlier from the raw reset, because that would change them in mid
 synchronous input. The credit counters return to ``TILE_CREDITS`` on the same edge on which the tiles reset, and
 ``in_credit`` is a tile register cleared on that edge, so no credit is returned during or just after a reset. A
 register request that the core has not performed when it enters reset is held in the ``clk_reg`` domain and
-performed after the core leaves reset.
+performed after the core leaves reset, as is one that it performed but whose acknowledge the reset cut off.
 
 A reset of the ``clk_reg`` domain alone clears the request and acknowledge registers of the ``clk_reg`` side and
 ``reg_rdata``. It does not touch the parser or queue-manager links.
