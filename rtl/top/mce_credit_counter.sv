@@ -49,8 +49,10 @@ module mce_credit_counter
   end
 
   // Check the credit bounds
+  // Skip every edge with scan_en high. A tile's shift clock can shift its credit return before the counter's first
+  // shift edge, and only that edge clears the flag.
   always_ff @(posedge clk) begin
-    if (bounds_valid && reset_n) begin
+    if (bounds_valid && reset_n && !scan_en) begin
       assert (!(delivered && count == '0)) else $error("credit spent with none left");
       assert (!(refund && !delivered && count == COUNT_BITS'(TILE_CREDITS))) else $error("credit returned beyond the limit");
     end
