@@ -410,7 +410,9 @@ The credit counter's two immediate assertions (``credit spent with none left`` a
 limit``) judge only once a core reset has reached the count and the tile's credit return. Power-up and a scan
 shift leave the count, the tiles' ``in_credit`` registers and the reset registers at any value, so the counter
 keeps a flag that simulation alone sees (it stands outside ``SYNTHESIS``). ``scan_en`` clears the flag, and it is
-set once the counter's reset input has been low on two ``clk_core`` edges in a row. The second low was loaded from
+set once the counter's reset input has been low on two ``clk_core`` edges in a row. The assertions also skip every
+edge with ``scan_en`` high, because a tile's shift clock can change its ``in_credit`` register before the
+counter's first shift edge, the edge that clears the flag. The second low was loaded from
 the early core reset, which each tile's reset register loads on the same edge, so the tile's credit return has
 been reset as well. The flag starts at 0, so the design's assertions are on in every run from time zero, and the
 bench holds none of them off. The back-pressure run also shows that every credit counter starts from
@@ -442,8 +444,11 @@ traffic and a counter read. No output is judged from the start of a shift until 
 On the RTL of commit 36fa845, whose assertions a reset register alone guarded, this run fails on the second
 ``clk_core`` edge after the first mid-session shift with ``credit returned beyond the limit`` in
 ``u_ingress.g_credit[1].u_credit``, while the counter's reset input still holds the value that the shift left.
-The RTL has no chains, so there a shift runs the logic on the staggered clocks with both resets held high. The
-record of the change is in the runs (Credit counter guard).
+The RTL has no chains, so there a shift runs the logic on the staggered clocks with both resets held high. On the
+RTL of commit b284c6a, whose flag alone guarded the assertions, the tile's netlist simulation of this run (the
+tile's gatesim, with the top's RTL) fails at 243 ns with ``credit returned beyond the limit``. There tile 1's
+``in_credit`` register is in a scan chain and shifts on ``clk_shift_3``, 3.75 ns after ``clk_core``, before
+the counter's first shift edge clears the flag. The record of both changes is in the runs (Credit counter guard).
 
 Back-pressure run
 ~~~~~~~~~~~~~~~~~

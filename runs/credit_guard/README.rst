@@ -77,8 +77,9 @@ top, ``--only lock,design,bench,coverage,mutants`` with the     SIGNOFF PARTIAL,
 tile's RTL (commit ``5e23248``)                                 lines 374 of 374, branches 168 of 168, mutants
                                                                 29 of 30 (one more proved equivalent) and 19 of
                                                                 20
-top, the same with the routed tile's netlist as the tile        SIGNOFF PARTIAL, 5 of 5 passed, the same figures
-model (as the top's full sign-off simulates it)
+top, the same with ``-D tile_model=`` the routed tile's         SIGNOFF PARTIAL, 5 of 5 passed, the same figures.
+netlist                                                         The bench compiles the tile's RTL in either run,
+                                                                so this run repeated the one above
 top, ``--only faults`` (commit ``5e23248``)                     4 of 4 faults caught (``tests/faults``)
 the credit refund fault (doc/checks.rst, Faults) planted        11 of 12 runs fail, 9 of them on a guarded
 in a copy of commit ``5e23248``, ``--only design,bench``        assertion (workload: ``credit spent with none
@@ -140,6 +141,54 @@ The first shift run showed that the new shift run had broken the shift variant's
 to functional mode runs ``clk_core`` and ``clk_reg`` at their functional periods. The release's shift run had kept
 every clock at 5 ns.
 
+The first shift edge
+--------------------
+
+``make -j2 signoff`` from an empty build folder at commit ``1917a1a`` ran the tile's sign-off with the testbench of
+commit ``5e23248``, which the tile's sign-off above had not yet used. Both variants failed gatesim, the simulation
+of the tile's routed netlist inside the top's RTL, in the shift run at every seed::
+
+   FAIL  gatesim      23 of 24 items passed, 637 s
+           fail final/test=shift: fails from seed1, seed2, seed3, ones: %Error: mce_credit_counter.sv:55: Assertion
+           failed in mce_tb.dut.u_ingress.g_credit[1].u_credit: credit returned beyond the limit
+
+The assertion fired on the first ``clk_core`` edge with ``scan_en`` high (243 ns), before the shift of 0101. Tile
+1 is in phase group 3, so its ``in_credit`` register, a scan flop in the netlist, shifts on ``clk_shift_3``
+3.75 ns after ``clk_core``. It had loaded its scan input before the counter's first shift edge, and that edge
+still judged, because only it clears the flag. The tile's RTL has no chain, so the RTL runs could not show this.
+
+Commit ``8cde2b9`` makes the assertions skip every edge with ``scan_en`` high. It stands outside ``SYNTHESIS``, and
+``make top-synth`` gave ``1_synth.v`` sha256 ``574c47c3be869afd`` again. The same run also failed the tile's shift
+power, as the top's had (``the workload test=shift runs clk at 0.888 ns``); commit ``e814a53`` gives the tile's
+shift variant ``+shift_only`` too. The check lines of the four sign-off runs below are in ``signoff_8cde2b9.txt``.
+
+=============================================================== ===============================================
+Run (tile and top final databases of this record)               Result
+=============================================================== ===============================================
+random initial states with the tile's routed netlist, every     guard of ``b284c6a``: 44 of 48 pass, the four
+run at four seeds (``random_starts.sh`` on the tile gatesim's   shift runs fail at 243 ns as above; guard of
+bench, ``random_starts_netlist.txt``)                           ``8cde2b9``: 48 of 48 pass
+random initial states with the tile's RTL (the top func         48 of 48 pass
+sign-off's bench, commit ``e814a53``)
+tile sign-off, func (the guard of ``8cde2b9``)                  SIGNOFF PASS, 28 passed: gatesim 24 of 24,
+                                                                setup +20.6 ps, hold +15.6 ps, 4.10 mW, IR
+                                                                0.078%, mutants 100% and 90% (control)
+tile sign-off, shift (commit ``e814a53``)                       SIGNOFF PASS, 28 passed: gatesim 24 of 24,
+                                                                1.96 mW, IR 0.061%
+top sign-off, func (commit ``e814a53``)                         SIGNOFF PASS, 32 passed: equiv and rtl against
+                                                                the RTL of ``8cde2b9``, gatesim 24 of 24, setup
+                                                                0.0 ps, hold +6.989 ps, 65.91 mW, IR 1.468%,
+                                                                mutants 29 of 30 and 19 of 20, faults 4 of 4
+top sign-off, shift, first run (commit ``e814a53``)             SIGNOFF FAIL: power, ir, levels and record
+                                                                stopped on ``there is no file
+                                                                build/signoff/mce_tile-shift/report.json``,
+                                                                because the tile's shift sign-off had been
+                                                                started again at the same time in that folder
+top sign-off, shift, again after the tile's                     SIGNOFF PASS, 32 passed: 35.49 mW (the tiles'
+                                                                share from their ``+shift_only`` run), IR
+                                                                0.695%
+=============================================================== ===============================================
+
 Not run
 -------
 
@@ -147,6 +196,10 @@ The rebuilt top is not byte for byte run N's, so its equiv and rtl checks prove 
 Run N's netlist rests on the synthesis table above: the top's synthesized netlist of commit ``b284c6a`` is byte
 for byte that of the frozen RTL, from which run N's flow started, and run N's equiv and rtl checks passed at
 release. The rebuilt top's cell area, wire length, slack, power and IR drop are run N's.
+
+The top's bench compiles the tile's RTL, and the top's netlist simulation has no assertions, so only the tile's
+gatesim judges the credit counter's assertions against the tile's scan chains. The tile's sign-off in the table
+after the first fix ran before commit ``5e23248``, and so missed the first shift edge.
 
 The shift run now simulates about 22,000 ``clk_core`` cycles instead of about 3,350. Its netlist simulation passed
 in gatesim on the rebuilt top (24 of 24 items in each variant). Sign-off's RTL runs start every register at 0, so
