@@ -187,6 +187,8 @@ top sign-off, shift, first run (commit ``e814a53``)             SIGNOFF FAIL: po
 top sign-off, shift, again after the tile's                     SIGNOFF PASS, 32 passed: 35.49 mW (the tiles'
                                                                 share from their ``+shift_only`` run), IR
                                                                 0.695%
+four-state reset simulation of the top's RTL                    0 unknown control outputs in 448 samples
+(``checks/reset_sim.py top``, RTL of ``8cde2b9``)
 =============================================================== ===============================================
 
 Not run
