@@ -158,9 +158,9 @@ The assertion fired on the first ``clk_core`` edge with ``scan_en`` high (243 ns
 still judged, because only it clears the flag. The tile's RTL has no chain, so the RTL runs could not show this.
 
 Commit ``8cde2b9`` makes the assertions skip every edge with ``scan_en`` high. It stands outside ``SYNTHESIS``, and
-``make top-synth`` gave ``1_synth.v`` sha256 ``574c47c3be869afd`` again. The same run also failed the tile's shift
-power, as the top's had (``the workload test=shift runs clk at 0.888 ns``); commit ``e814a53`` gives the tile's
-shift variant ``+shift_only`` too. The check lines of the four sign-off runs below are in ``signoff_8cde2b9.txt``.
+``make top-synth`` gave ``1_synth.v`` sha256 ``574c47c3be869afd`` again. With it, the tile's shift sign-off
+passed gatesim and then failed power, as the top's had (``the workload test=shift runs clk at 0.888 ns``), so
+commit ``e814a53`` gives the tile's shift variant ``+shift_only`` too. The check lines of the four sign-off runs below are in ``signoff_8cde2b9.txt``.
 
 =============================================================== ===============================================
 Run (tile and top final databases of this record)               Result

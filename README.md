@@ -12,7 +12,7 @@ The picture is the routed top of release 1.0 (run N, runs/release): two columns 
 
 Two of the project's own checks still miss and stand in `signoff/pending`: the clock spread at the tile boundary (`checks/clock_tree.py`: 18.7 to 49.4 ps at SS against 20 ps, 1 of 8 tiles within it, after five attempts) and the accuracy of the hand-off timing views (`checks/view_accuracy.py`: the views read up to 50.6 ps more slack than flat timing at the tile pins and the top's own Liberty up to 472.4 ps more at `rst_core_n`, against the project's 10 ps). Every other project check passes on the released databases, flat timing across the levels included.
 
-Not yet done: one uninterrupted `make signoff` from an empty build folder that includes the top's hold touch-up stages. The released top (run N) was built by such a run at commit `31f58b8` (runs/clean_run), taken on by `make top-final` at commit `4963095` through the touch-up stages `5_7_hold` and `5_8_hold`; the stages before them were not redone, since their inputs' content had not changed. Clean run 2 (runs/release) rebuilt the tile's final database and the top's databases through `5_6_clock` byte for byte equal to run N's; its `5_7_hold` database differs from run N's in some bytes, while every log of that stage reads the same, and it was stopped in `5_8_hold`. Clean runs 3 and 4 (runs/clean_run_4) rebuilt the tile byte for byte, with SIGNOFF PASS in both variants, and did not reach the top's final database: clean run 3 (commit `f873ba6`, the top byte for byte run N's through `5_3_eco`'s placement) ended when its build machine was shut down, and clean run 4 (commit `b96befb`) was stopped in `5_4_eco2`'s route, with four route stages, the final stage and the top's sign-off still to run when this README was written. On clean run 4's build machine the top's detailed route alone took 100 minutes; on the current one the top's whole flow took 4 hours 15 minutes (runs/credit_guard).
+Not yet done: one uninterrupted `make signoff` from an empty build folder that passes. Clean run 5 (`make -j2 signoff` at commit `1917a1a`, runs/clean_run_5) built both levels from an empty folder without a stop, the tile in 17 minutes and the top in 3 hours 44 minutes. The tile's databases are run N's byte for byte, and the top's are those of the rebuild at commit `2b72d82` through `5_6_clock`, with the same final netlist. Its tile sign-off failed gatesim on the credit counter's assertion at the first shift edge, which commit `8cde2b9` mends, so make ran no top sign-off. On its databases at commit `8083a8c`, `signoff run` then ended SIGNOFF PASS for the tile (28 checks in each variant) and the top (32 in each), and flat timing passed. The released top (run N) was built by `make` at commit `31f58b8` (runs/clean_run) and taken on by `make top-final` at commit `4963095` through the touch-up stages `5_7_hold` and `5_8_hold`. From `5_7_hold` on, the top's databases differ between runs in some bytes, while their logs and sign-off figures are the same (clean run 2 in runs/release, the rebuild in runs/credit_guard, clean run 5).
 
 The RTL is frozen at commit `8cde2b9` (see RTL freeze below). Its two changes after the release touch only the credit counter's assertion guard, outside synthesis. After the first (`b284c6a`) the tile was rebuilt byte for byte to run N's databases, and the top was rebuilt by `make signoff-top-build` at commit `2b72d82` in 4 hours 15 minutes. The top's final database differs from run N's in some bytes, while its sign-off's cell area, wire length, slack, power and IR drop are run N's. The second (`8cde2b9`) follows a miss of the tile's netlist simulation with the testbench of commit `5e23248`: the first shift edge still judged the credit bounds after a tile's shift clock had shifted its credit return. On those databases, at commit `e814a53` (the RTL of `8cde2b9`, and `+shift_only` in the tile's shift power run), `signoff run` ends SIGNOFF PASS for the tile in func and shift (28 checks each) and for the top in func and shift (32 checks each) (runs/credit_guard, The first shift edge).
 
