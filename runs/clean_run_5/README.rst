@@ -23,7 +23,7 @@ top flow                       18:59 to 22:43 (3 hours 44 minutes). Every databa
                                from it in some bytes, as in clean run 2, while ``6_final.v`` is the same
                                (sha256 ``3e7d4a69cf23106e``)
 top sign-off                   not run by make, because it depends on the tile's sign-off, which failed
-project checks in make        vt-share, floorplan-top, reset-sim (tile, top), scan-shift (tile, top) and
+project checks in make         vt-share, floorplan-top, reset-sim (tile, top), scan-shift (tile, top) and
                                scan-capture (tile, top) pass. check-flat and check-clock's top part could not
                                run (``no final netlist of the top``), since they read the top's sign-off folder
 project timing checks          after the top's sign-off below, ``make -k -j2 check-clock check-flat``: flat
