@@ -341,7 +341,9 @@ Run                                                             Traffic and resu
                                                                 per 1,000 cycles in its steady window
 ``+test=latency``                                               24 headers into an idle engine. The first copy
                                                                 must stand on its link exactly 7 cycles after the
-                                                                header was accepted (bound 12)
+                                                                header was accepted (bound 12), and each header
+                                                                must take the tile after the one that took the
+                                                                header before
 ``+test=directed``                                              directed headers with every map entry disabled,
                                                                 with a uniform map, and tree lengths adding up to
                                                                 32
@@ -404,6 +406,11 @@ register handshake        clk_reg  the four-phase order, ``reg_rdata`` changed o
                                    a read acknowledge
 counters                  clk_reg  each counter read back against the bench's count      at idle, after each part of a
                                                                                          run
+tile search               clk_core each header of the latency run takes the tile after   latency run, from its second
+                                   the one that took the header before: on an idle       header
+                                   engine every tile has credit, and the search starts
+                                   after the last tile granted (Specification, Ingress
+                                   steering)
 ========================= ======== ===================================================== ==============================
 
 The credit counter's two immediate assertions (``credit spent with none left`` and ``credit returned beyond the
@@ -512,6 +519,9 @@ and the properties below are checked at the ports instead:
   entry loads only on a move. A merge that ignored this lost copies and took 598 headers in the back-pressure run
   (see the faults below).
 - A drop of ``qm*_ready`` is aimed at grant cycles by the sweep above, not placed on a probed grant.
+- The tile search is checked tile by tile only on an idle engine, where each header is granted alone and every
+  tile has credit (the tile search check of the latency run). Where some tiles have no credit, or two headers are
+  granted in one cycle, only the workload run judges it, through each tile's share of the headers and copies.
 
 The statistics counters are 32 bits wide and wrap (Interface, Register port), but no simulation takes one across
 2^32. The interface can only clear a counter, and 2^32 copies on one link take 3.8 s of ``clk_core``, more than
@@ -604,11 +614,12 @@ Faults that show the checks failing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each check of the back-pressure run and each changed check was seen to fail once on a bad input, a copy of the
-RTL or of the bench with one change. The first two faults are also ``[[fault]]`` entries of
-``signoff/mce_top.toml`` (``tests/faults/merge_credit_next_cycle.patch`` and
-``tests/faults/scan_en_at_register_edge.patch``), which the faults check plants in a copy of the project. In
-``signoff run signoff/mce_top.toml -D 'tile_model=rtl/tile/*.sv' --only faults`` the bench caught all four faults
-of the configuration, these two with the failure lines given.
+RTL or of the bench with one change. The first two faults and the search start are also ``[[fault]]`` entries of
+``signoff/mce_top.toml`` (``tests/faults/merge_credit_next_cycle.patch``,
+``tests/faults/scan_en_at_register_edge.patch`` and ``tests/faults/allocator_start_after_single_grant.patch``),
+which the faults check plants in a copy of the project. In ``signoff run signoff/mce_top.toml -D
+'tile_model=rtl/tile/*.sv' --only faults`` on the RTL of commit 8cde2b9, with the testbench that adds the tile
+search check, the bench caught all five faults of the configuration, these three with the failure lines given.
 
 =============== ======================================= ======================== =================================================
 Fault           Change                                  Run                      Failure
@@ -637,4 +648,8 @@ credit refund   a refund in the same cycle as a         ``+test=workload``      
                 counter
 \               \                                       ``+test=shift``          ``credit returned beyond the limit``, in the
                                                                                  register part before the shift
+search start    the assignment of ``after_first_tile``  ``+test=latency``        ``latency: header 1 took tile 0 on an idle
+                removed (``mce_allocator``), so the                              engine, after tile 0, expected tile 1``. Every
+                search starts at tile 0 again after                              other run passes on it
+                every cycle with a single grant
 =============== ======================================= ======================== =================================================

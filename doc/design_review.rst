@@ -161,7 +161,8 @@ table.
        allocator granted two in one cycle, so headers go round all eight tiles.
      - ``+test=workload``: 4,000 copies and 2,000 headers per 1,000 cycles, and every tile takes headers and
        sends between half and one and a half times an even share of the copies (500 headers and 1,000 copies
-       each in the 2,000-cycle window)
+       each in the 2,000-cycle window). ``+test=latency``: on an idle engine each header takes the tile after
+       the one that took the header before
    * - R20
      - In test mode a register reset that cut off a write let the core's acknowledge of that write arrive after the
        reset, where the next request took it for its own: the first read after the reset returned 0x119, the value

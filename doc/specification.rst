@@ -187,7 +187,7 @@ link after E7, 7 ``clk_core`` cycles after the edge that accepted the header. An
 flight when the header is accepted, and accepts no other header before its first copy stands on its link. A
 header for the other tile of its row accepted up to 3 cycles after it adds a cycle. The bound is 12 cycles (Interface,
 Queue-manager links), so 5 cycles are spare. A spare cycle may become a register stage on ingress if placed
-timing needs one, never between E6 and E7 or on their flag's wire (see Flow control between E6 and E7). The testbench run ``+test=latency`` measures it on tile 0 and gives 7 in the bench check of
+timing needs one, never between E6 and E7 or on their flag's wire (see Flow control between E6 and E7). The testbench run ``+test=latency`` measures it over 24 headers, three on each tile, and gives 7 in the bench check of
 ``signoff run signoff/mce_top.toml --only design,bench``.
 
 Throughput

@@ -188,3 +188,6 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/merge_credit_next_cycle.patch"
 fails = "bench"
+[[fault]]
+patch = "tests/faults/allocator_start_after_single_grant.patch"
+fails = "bench:run/test=latency"

@@ -1047,15 +1047,30 @@ module mce_tb;
 
   task automatic run_latency();
     int sets [4];
+    int previous_tile;
     sets = '{SET_SINGLE, SET_WORKLOAD, SET_DIRECTED, SET_RANDOM};
     ready_mode = READY_HIGH;
     latency_maximum = 0;
+    previous_tile = -1;
     for (int i = 0; i < 24; i++) begin
+      int accepted_before;
+      accepted_before = accepted_total;
       send(i % 2, sets[i % 4], 1, 0, 100);
       wait_drained(200, "latency");
+      if (accepted_total != accepted_before + 1) begin
+        fail($sformatf("latency: header %0d, %0d headers accepted, expected 1", i, accepted_total - accepted_before));
+      end else begin
+        // Every tile has its credits back on an idle engine, so the search takes the tile after the last one granted
+        int tile;
+        tile = rec_tile[accepted_order[accepted_before]];
+        if (previous_tile >= 0 && tile != (previous_tile + 1) % TILES)
+          fail($sformatf("latency: header %0d took tile %0d on an idle engine, after tile %0d, expected tile %0d", i, tile, previous_tile, (previous_tile + 1) % TILES));
+        previous_tile = tile;
+      end
       wait_core(24);
     end
     if (!failed) $display("latency: %0d idle-engine headers, first copy %0d to %0d edges after acceptance", latency_samples, latency_minimum, latency_maximum);
+    if (!failed) $display("latency: each header took the tile after the one before, the last tile %0d", previous_tile);
     if (!failed) $display("FIGURE first_copy_latency_cycles %0d", latency_maximum);
     if (latency_maximum > 12) fail($sformatf("first-copy latency %0d over 12 cycles", latency_maximum));
     if (latency_minimum != FIRST_COPY_LATENCY || latency_maximum != FIRST_COPY_LATENCY)
