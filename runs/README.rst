@@ -45,6 +45,9 @@ clean run 5, 1917a1a signed off     0.0      0          +7.0     23 (30 rounds) 
 tile in every mode (tile-func); its DRC column is the router's marker count, and the kit deck's drc and lvs passed
 in the shift variant's run.
 
+Testbench records without a layout run: the tile search check of the latency run and the allocator fault that it
+catches (tile_search/).
+
 New-user check
 --------------
 
@@ -63,6 +66,7 @@ Command (as the README gives it)        Result     Time
 ``.ci/run`` on a fresh clone of commit ``b96befb`` into an empty build folder, with an empty ``HOME``, while clean
 run 4's tile flow shared the machine: 7 passed, 0 failed, 1,592 s. ``.ci/run`` on a fresh clone of commit
 ``2b72d82`` into an empty build folder, with an empty ``HOME``, while the top's flow shared the machine: 7 passed,
-0 failed, 883 s. The
+0 failed, 883 s. ``.ci/run`` on a fresh clone of commit ``2db459b`` into an empty build folder, with an empty
+``HOME``, while the top's flow and the tile's sign-off shared the machine: 7 passed, 0 failed, 1,092 s. The
 README's longer build commands (``make tile-final`` onwards) ran in the clean runs (runs/clean_run and
 runs/release); one uninterrupted ``make signoff`` with the top's touch-up stages has not run to its end.

@@ -1,0 +1,59 @@
+Tile search check
+=================
+
+The allocator searches for a tile with credit round the eight tiles and starts after the last tile that it
+granted (Specification, Ingress steering and Throughput). Before commit ``2db459b`` no run judged which tile an
+idle engine picks, so a fault in the start mask after a single grant passed every test of ``make ci``.
+
+The fault
+---------
+
+The fault removes line 44 of ``rtl/top/mce_allocator.sv``:
+
+.. code-block:: systemverilog
+
+   assign after_first_tile = ~(first_tile | (first_tile - 1'b1));
+
+Verilator gives the undriven ``after_first_tile`` the value 0, so after every cycle with a single grant the start
+mask is 0 and the search begins at tile 0 again. A cycle with two grants loads the start mask from
+``after_second_tile``, which the fault keeps. The workload run offers a header on both links in every cycle, and
+with the fault its per-tile shares stayed within their bounds. With the testbench of commit ``e1191bc``, ``signoff run
+signoff/mce_top.toml -D 'tile_model=rtl/tile/*.sv' --only bench`` on a copy with the line removed passed 19 of 19
+items (``fault.txt``).
+
+The check
+---------
+
+On an idle engine every tile has its credits back, so the rule fixes the tile of every header. The latency run
+sends 24 headers one at a time into an idle engine, and from its second header on it now fails unless each header
+takes the tile after the one that took the header before. On the RTL of commit ``8cde2b9`` the 24 headers take
+tiles 0 to 7 three times (``latency: each header took the tile after the one before, the last tile 7``).
+
+With the line removed, the same command fails the latency run alone, at its second header (``fault.txt``)::
+
+   BENCH FAIL latency: header 1 took tile 0 on an idle engine, after tile 0, expected tile 1
+
+The fault is also a ``[[fault]]`` entry of ``signoff/mce_top.toml``
+(``tests/faults/allocator_start_after_single_grant.patch``, expected to fail ``bench:run/test=latency``).
+``signoff run signoff/mce_top.toml -D 'tile_model=rtl/tile/*.sv' --only faults`` at commit ``2db459b`` caught 5
+of 5 faults, this one in the latency run.
+
+The check does not judge the search on a busy engine, where some tiles have no credit or two headers are granted
+in one cycle. There only the workload run's per-tile shares judge it (doc/checks.rst, What the testbench does not
+check).
+
+Runs
+----
+
+============================================= ==============================================================
+Run                                           Result
+============================================= ==============================================================
+``.ci/run`` on a fresh clone of ``2db459b``,  7 passed, 0 failed, in 18 min 12 s. Top: bench 19 of 19,
+empty ``HOME`` and build folder               coverage 100% of 374 lines and 168 branches, mutants 29 of 30
+                                              (one more proved equivalent) and 19 of 20 control, the same
+                                              survivors 30 and 106 as before (doc/checks.rst, Surviving
+                                              mutants). Tile: bench 19 of 19, coverage 100% of 137 lines
+                                              and 65 branches, mutants 30 of 30 and 20 of 20 control
+copy with line 44 removed, ``--only bench``   latency run fails as above, the other 18 items pass
+``--only faults`` at ``2db459b``              5 of 5 caught
+============================================= ==============================================================

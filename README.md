@@ -8,13 +8,15 @@ The picture is the routed top of release 1.0 (run N, runs/release): two columns 
 
 ## Status
 
-**Release 1.0 is commit `49037bb`.** `signoff run --release` ends SIGNOFF PASS at both levels in both variants on its final databases (runs/release): `mce_tile` func and shift (28 checks each) and `mce_top` func and shift (32 checks each, with its eight tiles). Later commits change records, documents, comments, the top testbench's shift run, the shift variants' power runs and the credit counter's assertion guard. The guard stands outside synthesis, so the top's synthesized netlist is byte for byte that of the released layout's RTL (runs/credit_guard).
+**Release 1.0 is commit `49037bb`.** `signoff run --release` ends SIGNOFF PASS at both levels in both variants on its final databases (runs/release): `mce_tile` func and shift (28 checks each) and `mce_top` func and shift (32 checks each, with its eight tiles). Later commits change records, documents, comments, the top testbench's shift run and its latency run's tile search check, the shift variants' power runs, a planted fault of the faults check and the credit counter's assertion guard. The guard stands outside synthesis, so the top's synthesized netlist is byte for byte that of the released layout's RTL (runs/credit_guard).
 
 Two of the project's own checks still miss and stand in `signoff/pending`: the clock spread at the tile boundary (`checks/clock_tree.py`: 18.7 to 49.4 ps at SS against 20 ps, 1 of 8 tiles within it, after five attempts) and the accuracy of the hand-off timing views (`checks/view_accuracy.py`: the views read up to 50.6 ps more slack than flat timing at the tile pins and the top's own Liberty up to 472.4 ps more at `rst_core_n`, against the project's 10 ps). Every other project check passes on the released databases, flat timing across the levels included.
 
 Not yet done: one uninterrupted `make signoff` from an empty build folder that passes. Clean run 5 (`make -j2 signoff` at commit `1917a1a`, runs/clean_run_5) built both levels from an empty folder without a stop, the tile in 17 minutes and the top in 3 hours 44 minutes. The tile's databases are run N's byte for byte, and the top's are those of the rebuild at commit `2b72d82` through `5_6_clock`, with the same final netlist. Its tile sign-off failed gatesim on the credit counter's assertion at the first shift edge, which commit `8cde2b9` mends, so make ran no top sign-off. On its databases at commit `8083a8c`, `signoff run` then ended SIGNOFF PASS for the tile (28 checks in each variant) and the top (32 in each), and flat timing passed. The released top (run N) was built by `make` at commit `31f58b8` (runs/clean_run) and taken on by `make top-final` at commit `4963095` through the touch-up stages `5_7_hold` and `5_8_hold`. From `5_7_hold` on, the top's databases differ between runs in some bytes, while their logs and sign-off figures are the same (clean run 2 in runs/release, the rebuild in runs/credit_guard, clean run 5).
 
 The RTL is frozen at commit `8cde2b9` (see RTL freeze below). Its two changes after the release touch only the credit counter's assertion guard, outside synthesis. After the first (`b284c6a`) the tile was rebuilt byte for byte to run N's databases, and the top was rebuilt by `make signoff-top-build` at commit `2b72d82` in 4 hours 15 minutes. The top's final database differs from run N's in some bytes, while its sign-off's cell area, wire length, slack, power and IR drop are run N's. The second (`8cde2b9`) follows a miss of the tile's netlist simulation with the testbench of commit `5e23248`: the first shift edge still judged the credit bounds after a tile's shift clock had shifted its credit return. On those databases, at commit `e814a53` (the RTL of `8cde2b9`, and `+shift_only` in the tile's shift power run), `signoff run` ends SIGNOFF PASS for the tile in func and shift (28 checks each) and for the top in func and shift (32 checks each) (runs/credit_guard, The first shift edge).
+
+The latency run checks the tile search from commit `2db459b`: on an idle engine each header must take the tile after the one that took the header before (Specification, Ingress steering). With the allocator's `after_first_tile` assignment removed, the search starts at tile 0 after every single grant; that fault passed every run before and now fails the latency run, and it is planted by the faults check (5 of 5 caught). `.ci/run` on a fresh clone of `2db459b` passes 7 of 7, with the top's mutants at 29 of 30 and 19 of 20 control as before (runs/tile_search). The sign-off runs above used the testbench of commit `e814a53`, without this check.
 
 ## Targets
 
