@@ -57,3 +57,20 @@ empty ``HOME`` and build folder               coverage 100% of 374 lines and 168
 copy with line 44 removed, ``--only bench``   latency run fails as above, the other 18 items pass
 ``--only faults`` at ``2db459b``              5 of 5 caught
 ============================================= ==============================================================
+
+Sign-off with the check
+-----------------------
+
+Both levels were built again from an empty build folder in a fresh clone, on the current build machine with an
+empty ``HOME`` (``make signoff-top-build`` at commit ``e1191bc``, whose RTL, constraints and flows are those of
+``2db459b``), and signed off with the testbench of ``2db459b``.
+
+============================== ==================================================================================
+Part                           Result
+============================== ==================================================================================
+tile flow                      21:58 to 22:17 (19 minutes). ``6_final.odb`` sha256 ``463a4c708bc29211`` and
+                               ``6_final.v`` ``464b76e997c0d18f``, both run N's
+tile sign-off (``make          SIGNOFF PASS in func and shift, 28 checks each. gatesim passes every run from
+signoff-tile`` at ``2db459b``) three random starts and all ones. func: power 4.10 mW, IR drop 0.078%, setup slack
+                               20.6 ps at SS, hold slack 15.6 ps at FF. shift: 1.96 mW, IR drop 0.061%
+============================== ==================================================================================
