@@ -61,9 +61,9 @@ copy with line 44 removed, ``--only bench``   latency run fails as above, the ot
 Sign-off with the check
 -----------------------
 
-Both levels were built again from an empty build folder in a fresh clone, on the current build machine with an
-empty ``HOME`` (``make signoff-top-build`` at commit ``e1191bc``, whose RTL, constraints and flows are those of
-``2db459b``), and signed off with the testbench of ``2db459b``.
+``make signoff-top-build`` at commit ``e1191bc``, whose RTL, constraints and flows are those of ``2db459b``, built
+both levels again from an empty build folder in a fresh clone, on the current build machine with an empty
+``HOME``. The tile was then signed off with the testbench of ``2db459b`` by ``make signoff-tile``.
 
 ============================== ==================================================================================
 Part                           Result
