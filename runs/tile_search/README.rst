@@ -73,4 +73,11 @@ tile flow                      21:58 to 22:17 (19 minutes). ``6_final.odb`` sha2
 tile sign-off (``make          SIGNOFF PASS in func and shift, 28 checks each. gatesim passes every run from
 signoff-tile`` at ``2db459b``) three random starts and all ones. func: power 4.10 mW, IR drop 0.078%, setup slack
                                20.6 ps at SS, hold slack 15.6 ps at FF. shift: 1.96 mW, IR drop 0.061%
+top gatesim on the synthesized ``signoff run signoff/mce_top.toml -D variant=func --only gatesim`` at ``2db459b``,
+netlist                        while the top's flow was still routing. Every run of the bench passes on the
+                               top's synthesized netlist (sha256 ``574c47c3be869afd``, the frozen netlist) with
+                               the tile's routed netlist, from three random starts and all ones, the latency
+                               run's tile search check included (12 of 12 items). The final-netlist part ended
+                               in an error, ``there is no file build/mce_top/6_final.odb``, since the top's
+                               final database did not exist yet
 ============================== ==================================================================================
