@@ -80,4 +80,13 @@ netlist                        while the top's flow was still routing. Every run
                                run's tile search check included (12 of 12 items). The final-netlist part ended
                                in an error, ``there is no file build/mce_top/6_final.odb``, since the top's
                                final database did not exist yet
+top flow                       22:17 to 04:15 (about 6 hours, against 3 hours 44 minutes in clean run 5; each
+                               routing stage took about 1.6 times as long on this machine). ``6_final.v`` sha256
+                               ``3e7d4a69cf23106e``, clean run 5's. The last hold judge: hold 7.0 ps at FF and
+                               setup 0.0 ps at SS in func, shift and capture
+top sign-off, func and shift   started at 04:15 with the testbench of ``2db459b``. gatesim passes in both
+                               variants, 24 of 24 items each: every run on the synthesized and on the final
+                               netlist, from three random starts and all ones, the latency run's tile search
+                               check included. At 04:58 the other checks that had ended had passed (26 in each
+                               variant); drc, mutants, faults and the rest were still running
 ============================== ==================================================================================
