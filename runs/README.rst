@@ -39,6 +39,8 @@ top, 2b72d82         signed off     0.0      0          +7.0     23 (30 rounds) 
 tile, 8cde2b9        signed off     +20.6    0          +15.6    not measured    0         2,609.8    credit_guard/
 top, 8cde2b9         signed off     0.0      0          +7.0     23 (30 rounds)  0         6,355.9    credit_guard/
 clean run 5, 1917a1a signed off     0.0      0          +7.0     23 (30 rounds)  0         6,355.9    clean_run_5/
+tile, 2db459b        signed off     +20.6    0          +15.6    not measured    0         2,609.8    tile_search/
+top, 2db459b         signed off     0.0      0          +7.0     23 (30 rounds)  0         6,355.9    tile_search/
 ==================== ============== ======== ========== ======== =============== ========= ========== ==============
 
 \* with ideal clocks, before the clock tree. The tile's pass 1 figures are sign-off's, on the routed and extracted

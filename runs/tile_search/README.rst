@@ -63,7 +63,9 @@ Sign-off with the check
 
 ``make signoff-top-build`` at commit ``e1191bc``, whose RTL, constraints and flows are those of ``2db459b``, built
 both levels again from an empty build folder in a fresh clone, on the current build machine with an empty
-``HOME``. The tile was then signed off with the testbench of ``2db459b`` by ``make signoff-tile``.
+``HOME``. The tile was then signed off with the testbench of ``2db459b`` by ``make signoff-tile``, and the top by
+``signoff run signoff/mce_top.toml -D variant=func|shift -j 6``, both variants side by side, as make's
+``signoff-top`` runs them.
 
 ============================== ==================================================================================
 Part                           Result
@@ -84,9 +86,12 @@ top flow                       22:17 to 04:15 (about 6 hours, against 3 hours 44
                                routing stage took about 1.6 times as long on this machine). ``6_final.v`` sha256
                                ``3e7d4a69cf23106e``, clean run 5's. The last hold judge: hold 7.0 ps at FF and
                                setup 0.0 ps at SS in func, shift and capture
-top sign-off, func and shift   started at 04:15 with the testbench of ``2db459b``. gatesim passes in both
-                               variants, 24 of 24 items each: every run on the synthesized and on the final
-                               netlist, from three random starts and all ones, the latency run's tile search
-                               check included. At 04:58 the other checks that had ended had passed (26 in each
-                               variant); drc, mutants, faults and the rest were still running
+top sign-off, func and shift   04:15 to 05:06, with the testbench of ``2db459b``: SIGNOFF PASS in both variants,
+                               32 checks each. gatesim 24 of 24 items in each: every run on the synthesized and
+                               on the final netlist, from three random starts and all ones, the latency run's
+                               tile search check included. faults 5 of 5, this fault caught by the latency run.
+                               mutants 29 of 30 and 19 of 20 control. Cell area 6,355.9 um2, wire 905,414 um,
+                               setup slack 0.0 ps, hold slack +6.989 ps; func 65.91 mW, IR drop 1.468%; shift
+                               35.49 mW, IR drop 0.695%, the figures of run N
+project checks                 started after the top's sign-off; not recorded
 ============================== ==================================================================================

@@ -16,7 +16,7 @@ Not yet done: one uninterrupted `make signoff` from an empty build folder that p
 
 The RTL is frozen at commit `8cde2b9` (see RTL freeze below). Its two changes after the release touch only the credit counter's assertion guard, outside synthesis. After the first (`b284c6a`) the tile was rebuilt byte for byte to run N's databases, and the top was rebuilt by `make signoff-top-build` at commit `2b72d82` in 4 hours 15 minutes. The top's final database differs from run N's in some bytes, while its sign-off's cell area, wire length, slack, power and IR drop are run N's. The second (`8cde2b9`) follows a miss of the tile's netlist simulation with the testbench of commit `5e23248`: the first shift edge still judged the credit bounds after a tile's shift clock had shifted its credit return. On those databases, at commit `e814a53` (the RTL of `8cde2b9`, and `+shift_only` in the tile's shift power run), `signoff run` ends SIGNOFF PASS for the tile in func and shift (28 checks each) and for the top in func and shift (32 checks each) (runs/credit_guard, The first shift edge).
 
-The latency run checks the tile search from commit `2db459b`: on an idle engine each header must take the tile after the one that took the header before (Specification, Ingress steering). With the allocator's `after_first_tile` assignment removed, the search starts at tile 0 after every single grant; that fault passed every run before and now fails the latency run, and it is planted by the faults check (5 of 5 caught). `.ci/run` on a fresh clone of `2db459b` passes 7 of 7, with the top's mutants at 29 of 30 and 19 of 20 control as before (runs/tile_search). The sign-off runs above used the testbench of commit `e814a53`, without this check. With it, on both levels built again from an empty folder (the tile byte for byte run N's), the tile signs off in func and shift (28 checks each), and in the top's sign-off every run passes on the synthesized and on the final netlist in gatesim (runs/tile_search). The top's sign-off verdict with it is not recorded yet.
+The latency run checks the tile search from commit `2db459b`: on an idle engine each header must take the tile after the one that took the header before (Specification, Ingress steering). With the allocator's `after_first_tile` assignment removed, the search starts at tile 0 after every single grant; that fault passed every run before and now fails the latency run, and it is planted by the faults check (5 of 5 caught). `.ci/run` on a fresh clone of `2db459b` passes 7 of 7, with the top's mutants at 29 of 30 and 19 of 20 control as before (runs/tile_search). The sign-off runs above used the testbench of commit `e814a53`, without this check. With it, on both levels built again from an empty folder (the tile byte for byte run N's), the tile signs off in func and shift (28 checks each), and the top signs off in func and shift (32 checks each, its gatesim running the check on the synthesized and final netlists), with the figures of run N (runs/tile_search). The project's own checks were not run on these databases.
 
 ## Targets
 
